@@ -1,0 +1,475 @@
+CHEVIOT-TLB specification
+=========================
+
+CHEVIOT-TLB translates the virtual page numbers of one GPU shader core. Each of
+the core's four quadrants sends passes of up to 16 lanes. A coalescer partition
+for that quadrant sorts the lanes' pages, keeps one copy of each page with the
+mask of lanes that asked for it, and sends the pages to a shared four-bank L1
+TLB. Hits come back to the lanes within 25 cycles. Misses go to a 32-entry
+pending-miss table (PMT) at the top, which asks the core's L2 TLB, fills the
+banks and returns the translation to the waiting lanes. An AXI4-Lite port at
+half the core clock holds the VMID enables and starts invalidations. The L1 data
+cache's 544-bit load-return bus crosses the block in two flop stages.
+
+Pages are 64 KB. A virtual page number (vpn) has 32 bits and a physical page
+number (ppn) 28 bits. The bank of a page is vpn[1:0] and its set is vpn[8:2].
+
+What is seen at the ports and registers, and the outcome wherever requests meet
+on one address or resource, is in the interface specification. This document
+gives the structure that produces it.
+
+Levels
+------
+
+The block is hardened as three designs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - top
+     - ``cheviot_tlb``
+     - 1
+     - 22,000 of its own
+     - 2 x ``fakeregfile_32x46`` (PMT waiters)
+   * - coalescer
+     - ``coalescer``
+     - ``u_coal0`` NW R0, ``u_coal1`` SW MX, ``u_coal2`` NE MY, ``u_coal3`` SE R180
+     - 55,000 each
+     - none
+   * - TLB partition
+     - ``tlb_banks``
+     - ``u_tlb``
+     - 30,000
+     - 16 x ``fakeram7_128x64`` (4 banks x 4 ways)
+
+``LANES`` is the sizing parameter of ``coalescer`` (default 16, accepted 8 to
+16). The top uses the same value and never overrides it at an instance.
+
+Pipeline
+--------
+
+Cycle C0 is the cycle after the pass handshake, with the pass in the input
+register. T stages are in the top's band, B stages in ``tlb_banks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - work
+   * - C0
+     - coalescer
+     - input register: LANES x {valid, vpn}, VMID, tag
+   * - C1 to C10
+     - coalescer
+     - bitonic sort of {lane invalid, vpn[1:0], vpn[31:2]} with the lane index as payload, one compare-exchange layer a cycle
+   * - C11
+     - coalescer
+     - unique flags from neighbour compares, lane masks by a segmented OR scan
+   * - C12, C13
+     - coalescer
+     - compaction of {vpn, lane mask} by prefix count and a log-depth network
+   * - C14
+     - coalescer
+     - split into four bank queues, one page per bank per cycle; pass context allocated
+   * - C15
+     - coalescer
+     - slot request register at the partition edge
+   * - T16
+     - top
+     - bank arbiter; grant and bank operation registered
+   * - B17
+     - tlb_banks
+     - SRAM address, enable, data at the four ways of the bank, read or written at the edge
+   * - B18
+     - tlb_banks
+     - tag, VMID and valid compare, way select, result registered at the partition edge
+   * - T19
+     - top
+     - VMID enable check, PMT search, result kind, result registered to every granted quadrant
+   * - C20
+     - coalescer
+     - result written into the pass context
+   * - C21, C22
+     - coalescer
+     - expansion of page results to the lanes, selection of the oldest finished context
+   * - C23
+     - coalescer
+     - hit response register at the quadrant port
+
+The hit response of a conflict-free, all-hit pass therefore leaves 23 cycles
+after its handshake cycle, against the limit of 25. One compare-exchange layer
+(a 33-bit magnitude compare and a 37-bit swap) takes about 400 ps at SS in RVT,
+so the sort cannot pair layers in a 709 ps cycle. The final figures of the RTL
+are in the table of sizes below.
+
+Coalescer
+---------
+
+Sort and merge
+~~~~~~~~~~~~~~
+
+The sort key puts invalid lanes last and orders valid lanes by bank and then by
+page, so the pages of one bank end up adjacent. After the sort, a position
+starts a new page when it is valid and its page differs from the previous
+position's. The lane mask of a page is the OR of one-hot lane bits over its run
+of equal positions. Compaction moves the first position of each run to the
+index given by the count of unique positions before it. Each bank's pages then
+form one contiguous range of the compacted list, whose start and count are
+registered with it.
+
+Bank queues and slots
+~~~~~~~~~~~~~~~~~~~~~
+
+Stage C14 hands at most one page per bank per cycle to that bank's slot. A pass
+stays in C14 until every one of its pages has been handed over, so a pass with k
+pages in one bank holds the quadrant for k cycles. ``req_ready`` falls while the
+pipeline cannot advance or no pass context is free. Stalls act through the clock
+gates of the pipeline stages.
+
+Each slot presents one page a cycle on ``lk_*``. The grant for a request of
+cycle t is seen in t+1, and a granted request's result arrives in t+4. A slot
+holds at most two unanswered requests. A request that was not granted is
+presented again in t+2 with ``lk_retry`` set, ahead of any other page, so a
+lost page is always re-sent on the same cycle parity. Pages of the miss queue
+that are ready go next, and new pages last. A new page is only sent while the
+miss queue has a free entry for every unanswered lookup of the coalescer that
+could still come back parked.
+
+Pass contexts
+~~~~~~~~~~~~~
+
+A pass context holds the tag, the valid lanes, the lanes still waiting for a
+result and the per-lane ppn and fault. A HIT result writes its ppn and fault
+into the lanes of the page's mask. Any other result removes the page's lanes
+from the pass. When no lane is waiting, the context is finished, and finished
+contexts leave in acceptance order through the hit response register. There are
+16 contexts, more than the 9 that a conflict-free stream keeps busy.
+
+Miss queue
+~~~~~~~~~~
+
+The miss queue holds 16 parked pages with their vpn, VMID, lane mask and tag, in
+one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered on
+     - leaves on
+   * - WAIT
+     - a PARK_WAIT result
+     - ``pf_wake``, which moves the oldest WAIT entry to READY_RESV
+   * - READY
+     - a PARK_NOW result of a lookup sent without a reservation
+     - being sent through its bank's slot
+   * - READY_RESV
+     - ``pf_wake``, or a PARK_NOW result of a lookup sent with ``lk_resv``
+     - being sent through its bank's slot with ``lk_resv`` set
+
+``parked`` is high while any entry is in WAIT. The result of a re-sent page
+decides what follows: HIT sends a fill response from the coalescer and frees the
+entry, MISS frees it (the PMT will send the fill), and the PARK results put it
+back as the table above says. Fills from the PMT (``pf_*``) go to the fill port
+first. A fill of the coalescer's own waits for a free cycle of the port.
+
+Bank arbiter
+------------
+
+Each bank has an arbiter in the top's band. In every cycle it grants at most one
+operation, in this order:
+
+1. a fill from the PMT,
+2. an invalidation step,
+3. requests with ``lk_retry`` set, by a round-robin pointer kept for each cycle
+   parity,
+4. other requests, by a round-robin pointer of their own.
+
+Every quadrant whose request has the winner's {vpn, vmid} shares the lookup and
+is granted too. A fill or invalidation step wins no lookup for anyone.
+
+Because a lost page comes back exactly two cycles later, the retries of one
+slot fall on one cycle parity. A single pointer would let a fixed rotation of
+four quadrants keep one of them away for ever, so each parity has its own
+retry pointer. A fill or invalidation step may take a cycle of parity p, while a
+retry of parity p is waiting, only if it did not take the previous cycle of
+parity p. A page that loses is therefore granted on or before its eighth
+re-send: at most three other quadrants are ahead of it on its parity, and at
+most one fill or step comes between two of them. The bound is checked in the
+pipeline model and asserted by the testbench.
+
+PMT
+---
+
+The PMT holds 32 entries of {vpn, vmid, state, marked} in flops, searched by a
+32-way compare. Each entry has one waiter per quadrant. The waiter valid bits
+are 32 x 4 reset flops beside the compare array. The waiters' {lane mask, tag}
+sit in two ``fakeregfile_32x46`` macros: regfile A holds quadrants 0 and 1, and
+regfile B quadrants 2 and 3, 22 bits each, written through the bit mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - FREE
+     - unused
+   * - RESERVED
+     - free, but held for a parked page of one quadrant
+   * - REQUEST
+     - allocated, L2 request not yet sent
+   * - WAIT
+     - L2 request sent
+   * - FILL
+     - L2 response held, waiting for the bank
+   * - WINDOW
+     - fill granted; answers misses from its translation until every lookup granted before the fill has passed T19
+
+Lookup results
+~~~~~~~~~~~~~~
+
+At T19 the top decides each bank's result for all the quadrants that shared
+the lookup.
+
+1. A disabled VMID gives HIT with fault set and ppn 0. It never reaches the PMT.
+2. A TLB hit gives HIT with the stored ppn and fault.
+3. The PMT takes one miss per cycle, chosen by round robin over the banks, with
+   lookups that carry a reservation first. Other misses of that cycle get
+   PARK_NOW.
+4. A taken miss that matches an unmarked entry in WINDOW gets HIT with the
+   entry's translation.
+5. A taken miss that matches an unmarked entry in REQUEST or WAIT merges: each
+   sharing quadrant that does not already wait on the entry becomes a waiter
+   and gets MISS; one that already waits gets PARK_WAIT. A match in FILL gets
+   PARK_NOW, since the waiters are being read.
+6. A taken miss that matches no unmarked entry allocates one: the quadrant's
+   reserved entry if the lookup carries ``lk_resv``, else a FREE entry. All
+   sharers become waiters and get MISS. With no entry to allocate, the result is
+   PARK_WAIT.
+
+A reservation is used by allocation, kept by PARK_NOW and released by any other
+result.
+
+Reservations
+~~~~~~~~~~~~
+
+A parked page must not wait for ever behind new misses. When an entry becomes
+free and some quadrant has ``parked`` high and no reservation outstanding, the
+entry becomes RESERVED for the next such quadrant in round-robin order, and that
+quadrant's ``pf_wake`` pulses. A quadrant has at most one reservation at a time,
+so a wake always finds a WAIT entry. A miss refused only because another miss
+took the PMT in that cycle is looked up again at once (PARK_NOW).
+
+Fill
+~~~~
+
+The L2 request of each entry is sent in allocation order, with the entry index
+as ``l2_req_id``. The PMT takes an L2 response when its fill unit is idle. The
+entry moves to FILL and asks the arbiter of bank vpn[1:0] for a fill operation.
+At the grant (cycle g) the entry enters WINDOW, the bank writes the way that its
+replacement state picks at the end of g+1, and the waiters are read. One fill
+response is sent to each waiting quadrant through ``pf_*`` in g+2, and the
+coalescer registers it on its fill port in g+3. Lookups granted in g-1 or
+earlier read the set before the write, and reach T19 by g+2. The entry answers
+their misses from its translation during g+1 to g+3 and is free from g+4. This
+keeps one page from being requested twice and a set from holding a page twice.
+
+A marked entry's response is delivered to its waiters but not written to the
+bank. It takes no bank cycle and frees the entry at once.
+
+Invalidation
+~~~~~~~~~~~~
+
+An invalidation marks every PMT entry that it covers, in the cycle that its
+first bank operation is granted. A marked entry takes no new waiters, answers
+nothing from its window and is not installed. A miss that matches only a marked
+entry allocates a new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - bank operations
+   * - all
+     - one ``inv_all`` operation granted on all four banks in one cycle; every valid bit clears at the end of its B17
+   * - by page
+     - one invalidate-page operation on bank vpn[1:0]
+   * - by VMID
+     - 128 invalidate-VMID steps on each bank, set 0 to 127, in cycles that the bank has free and forced once the bank has given the walk no step for three cycles
+
+The write response follows three cycles after the last operation's B18, so a
+lookup granted after the response never returns the invalidated translation.
+
+TLB array
+---------
+
+Each bank is four ways of one ``fakeram7_128x64`` each, with the set as the
+address. The valid bits of all 2,048 ways and a 3-bit tree pseudo-LRU per set
+are flops in ``tlb_banks``, so reset and ``inv_all`` clear the array in one
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:41
+     - tag, vpn[31:9]
+   * - 40:33
+     - VMID
+   * - 32:29
+     - permissions
+   * - 28
+     - fault
+   * - 27:0
+     - ppn
+
+A fill writes the lowest-numbered invalid way of the set, else the pseudo-LRU
+victim. A hit and a fill update the pseudo-LRU. The permissions are stored for
+the core's later use and are not reported at the ports.
+
+Clocking and reset
+------------------
+
+``clk`` comes from the port. ``aclk`` is ``clk`` gated every other cycle by the
+clock gate ``u_aclk_gate``. Its enable is set in a cycle where ``aclk_phase`` is
+high and the enable was not set in the cycle before, so two ``aclk`` edges are
+never less than two ``clk`` cycles apart. ``scan_en`` holds the gate open. The
+two clocks are one tree and their transfers are timed as synchronous paths. In
+the ``func`` mode ``aclk`` is a generated clock with edges 1, 2 and 5 of
+``clk``.
+
+Both resets are synchronous inside. ``rst_n`` goes through a two-flop
+``sync_reset`` on ``clk`` and one distribution register into each partition.
+``axi_aresetn`` goes through a two-flop ``sync_reset`` on ``aclk``. The minimum
+lengths and what each reset does alone are in the interface specification.
+
+Floorplan
+---------
+
+The outline is a rectangle with a height to width ratio of 3:2. Quadrants 0 and 1
+connect on the west edge and 2 and 3 on the east, so two coalescers are
+mirrored. The L2 TLB link, AXI4-Lite, the clock and the scan ports enter on the
+north edge. The ``ldret`` bus enters on the north edge over the centre column and
+leaves on the south edge.
+
+First estimates take 0.17 um2 a cell in the coalescer, which is mostly scan
+flops, and 0.15 um2 elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - cell area (um2)
+     - utilization
+     - size (um)
+   * - coalescer
+     - 55,000
+     - 9,350
+     - 60%
+     - 78 x 198
+   * - ``tlb_banks``
+     - 30,000 and 16 SRAMs
+     - 4,500 + 5,780
+     - 62%
+     - 98 x 156
+   * - die
+     -
+     -
+     -
+     - 270 x 405
+
+Two coalescers and an 8 um channel stack to 404 um, which sets the die height,
+and the 3:2 ratio then gives 270 um of width. The centre column is about 98 um
+wide. From north to south it holds the top's north region (L2 link, AXI
+registers, PMT and its regfiles, the first ``ldret`` stage), a band of about
+80 um centred at mid-height (bank arbiters, result routing, fill delivery and
+the second ``ldret`` stage), and ``tlb_banks`` below it down to the south edge.
+The band covers the pin windows of all four coalescers, so ``tlb_banks`` is at
+most half the die height less 40 um tall. Channels between partitions are 8 um.
+
+A coalescer's quadrant pins run along its outer edge in lane order on M4 and M6.
+Its band-side pins (about 440) sit on its inner edge within 30 um of the corner
+nearest the die centre. With the orientations above, all four instances meet the
+band from the same distance with one pin placement. In ``tlb_banks`` each bank
+is one column of its four ways, with the SRAM pins (west edge, M4) facing a
+logic strip, and its ports are on its north edge, facing the band.
+
+Partitions route M1 to M6 and the top up to M7. Partition grids are M1 and M2
+rails with M5 and M6 straps and supply pins on M6. The top adds M7 straps and M8
+straps, which are its supply pins. Static IR drop is shared as 0.8% inside a
+partition and 1.2% at the top. The middle M7 tracks over ``tlb_banks`` are kept
+for the ``ldret`` bus.
+
+The outline is fixed at RTL freeze from the first synthesis at the target
+utilizations.
+
+Partition budgets
+-----------------
+
+Every partition port has a flop directly behind it on the partition side, except
+the request-to-arbiter and grant-to-slot paths of the grant loop and the
+operation inputs of ``tlb_banks``, which go straight to SRAM pins. The initial
+budgets below are delays outside the partition, counted from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - input (ps)
+     - output (ps)
+   * - coalescer
+     - ``req_*`` in, ``rsp_*`` and ``fill_*`` out
+     - 280
+     - 310
+   * - coalescer
+     - ``lk_*`` and ``parked`` out
+     -
+     - 500
+   * - coalescer
+     - ``lk_grant``, ``res_*``, ``pf_*`` in
+     - 200
+     -
+   * - ``tlb_banks``
+     - ``op_*``, ``inv_all`` in
+     - 200
+     -
+   * - ``tlb_banks``
+     - ``res_*`` out
+     -
+     - 450
+   * - both
+     - ``rst_n`` in
+     - 200
+     -
+
+The quadrant-side figures are the top's budgets plus about 30 ps of wire from the
+die edge. On the band side the top's arbiter gets most of the request cycle. In
+the ``shift`` mode every port has 2.0 ns. The set is rebudgeted once, from flat
+timing of the assembled design with extracted parasitics at SS and FF, and then
+frozen.
+
+Test
+----
+
+Every functional flop is a scan flop, stitched by location into 8 chains in each
+coalescer, 4 in ``tlb_banks`` and 4 in the top's own logic, 40 in all, each of
+about 2,000 flops or fewer. Chain i of the top runs from ``scan_in[i]`` to
+``scan_out[i]``: chains 0 to 31 pass through the coalescers (8 each, in instance
+order), 32 to 35 through ``tlb_banks`` and 36 to 39 through the top's own logic.
+No chain ends on a synchronizer's first stage. Every clock gate takes
+``scan_en`` as its test enable. Transition test is launch-off-capture.
+
+Sizes
+-----
+
+Filled in from the first synthesis of each level.
