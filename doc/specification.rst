@@ -331,7 +331,15 @@ cycle.
      - ppn
 
 A fill writes the lowest-numbered invalid way of the set, else the pseudo-LRU
-victim. A hit and a fill update the pseudo-LRU. The permissions are stored for
+victim, and only that way is enabled. The macro has no write mask, so the whole
+word is written. A fill updates the pseudo-LRU at its write. A hit updates it one
+cycle after B18, which keeps the update off the SRAM read path. A fill in the
+cycle after a hit to the same set therefore picks its victim without that hit.
+
+When several updates of one way land on one edge, ``inv_all`` wins over a fill,
+and a fill setting a way wins over an invalidation clearing it. B18 uses a copy
+of the set's valid bits taken in B17 that also takes every change landing on
+that edge, so it equals the flops and keeps a 128:1 select off the read path. The permissions are stored for
 the core's later use and are not reported at the ports.
 
 Clocking and reset
