@@ -197,7 +197,7 @@ is granted too. A fill or invalidation step wins no lookup for anyone.
 Because a lost page comes back exactly two cycles later, the retries of one
 slot fall on one cycle parity. A single pointer would let a fixed rotation of
 four quadrants keep one of them away for ever, so each parity has its own
-retry pointer. A fill or invalidation step may take a cycle of parity p, while a
+retry pointer. Every pointer moves to the winner plus one. A fill or invalidation step may take a cycle of parity p, while a
 retry of parity p is waiting, only if it did not take the previous cycle of
 parity p. A page that loses is therefore granted on or before its eighth
 re-send: at most three other quadrants are ahead of it on its parity, and at
@@ -259,12 +259,22 @@ result.
 Reservations
 ~~~~~~~~~~~~
 
-A parked page must not wait for ever behind new misses. When an entry becomes
-free and some quadrant has ``parked`` high and no reservation outstanding, the
-entry becomes RESERVED for the next such quadrant in round-robin order, and that
-quadrant's ``pf_wake`` pulses. A quadrant has at most one reservation at a time,
-so a wake always finds a WAIT entry. A miss refused only because another miss
-took the PMT in that cycle is looked up again at once (PARK_NOW).
+A parked page must not wait for ever behind new misses. In every cycle in which
+an entry is free and some quadrant has ``parked`` high and no reservation
+outstanding, the entry becomes RESERVED for the next such quadrant in
+round-robin order, and that quadrant's ``pf_wake`` pulses. An entry that leaves
+WINDOW, or that a marked response frees, goes straight to RESERVED when a
+quadrant qualifies. It is never FREE in that cycle, and a miss at T19 in that
+cycle cannot allocate it. A released reservation makes its entry free, and the
+rule applies again in the same cycle.
+
+A quadrant has at most one reservation at a time, so a wake always finds a WAIT
+entry. The oldest WAIT entry is the one that entered WAIT first, counting a page
+that went back to WAIT as new. A lookup shared by several quadrants carries a
+reservation if any sharer has one. Allocation then uses the reservation of the
+lowest-numbered such quadrant and releases the others. A miss refused only
+because another miss took the PMT in that cycle is looked up again at once
+(PARK_NOW).
 
 Fill
 ~~~~
@@ -281,7 +291,9 @@ their misses from its translation during g+1 to g+3 and is free from g+4. This
 keeps one page from being requested twice and a set from holding a page twice.
 
 A marked entry's response is delivered to its waiters but not written to the
-bank. It takes no bank cycle and frees the entry at once.
+bank. It takes no bank cycle and frees the entry at once. A marked entry already
+in FILL withdraws its bank request in the same way. An invalidation marks
+entries in REQUEST, WAIT, FILL and WINDOW.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -341,6 +353,52 @@ and a fill setting a way wins over an invalidation clearing it. B18 uses a copy
 of the set's valid bits taken in B17 that also takes every change landing on
 that edge, so it equals the flops and keeps a 128:1 select off the read path. The permissions are stored for
 the core's later use and are not reported at the ports.
+
+Protocol models
+---------------
+
+The retry, merge, fill, parking and invalidation rules above were checked with
+two Murphi models before the RTL of the arbiters and the PMT was written.
+``make model`` runs them outside CI, in about 4.5 minutes on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - checks
+   * - messages
+     - 2 quadrants, 1 bank, 1 set of 2 ways, 2 pages, 2 PMT entries (and 1), 1 VMID, one invalidation, a core reset at any time
+     - 30.3 million (20.1 million with one entry)
+     - every lane reported once with an allowed translation, no page twice in a set, no invalidated translation installed, at most one unmarked entry per page, bounded wait of a parked page, no message that a state does not expect, no deadlock
+   * - pipeline, arbiter
+     - 4 quadrants on one bank, all hitting, with fills and steps in any cycle
+     - 630,512
+     - a lost page is granted within eight re-sends (seven were seen)
+   * - pipeline, reservations
+     - a full PMT of 2 entries, one quadrant parked, another missing in any cycle
+     - 160
+     - a free entry never stays unreserved while a quadrant shows ``parked``, and a parked page is reserved within five frees
+
+``make model-faults`` runs five broken variants and passes only if each one
+fails: one retry pointer, fills that ignore the parity limit, a reservation
+taken only at the freeing edge, a reservation made a cycle late, and L2 requests
+that survive a core reset.
+
+The models found one fault in the first text of this specification. The
+reservation was taken only in the cycle that an entry freed. The top sees
+``parked`` two cycles after the T19 that parks a page, so an entry that freed in
+between stayed FREE while the page waited for another entry, and a reservation
+made a cycle late let a new miss take every freed entry. The Reservations
+section now states the rule that the models check.
+
+The models leave out the cycle timing of the fill window (only its ordering is
+modelled), more than one bank and set, the choice of one miss per cycle over
+banks, ``inv_all`` on four banks, the VMID walk, VMID enables, passes of more
+than one page, a full miss queue and liveness. The testbench covers these.
+A tag reused before the hit response is not modelled, because a pass is
+identified by its context in the model. The interface forbids it.
 
 Clocking and reset
 ------------------
