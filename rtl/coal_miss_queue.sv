@@ -1,7 +1,8 @@
 // Miss queue of parked pages, the new-page credit and the fill response port.
 module coal_miss_queue #(
-  parameter int LANES   = 16,
-  parameter int ENTRIES = 16
+  parameter int LANES      = 16,
+  parameter int ENTRIES    = 24,
+  parameter int ENTRY_BITS = 5
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -14,7 +15,7 @@ module coal_miss_queue #(
   input  logic [3:0][27:0]             result_ppn,
   input  logic [3:0]                   result_parked,
   input  logic [3:0]                   result_resv,
-  input  logic [3:0][3:0]              result_owner,
+  input  logic [3:0][ENTRY_BITS-1:0]   result_owner,
   input  logic [3:0][29:0]             result_vpn,
   input  logic [3:0][7:0]              result_vmid,
   input  logic [3:0][LANES-1:0]        result_mask,
@@ -26,13 +27,13 @@ module coal_miss_queue #(
   output logic [7:0]                   offer_vmid,
   output logic [LANES-1:0]             offer_mask,
   output logic [5:0]                   offer_tag,
-  output logic [3:0]                   offer_entry,
+  output logic [ENTRY_BITS-1:0]        offer_entry,
   output logic                         offer_resv,
   input  logic [3:0]                   offer_taken,
 
   // CREDIT FOR PASS PAGES
-  input  logic [3:0][5:0]              new_lookups,
-  input  logic [3:0]                   new_waiting,   // the bank has a pass page to send
+  input  logic [3:0][2:0]              new_lookups,   // pass pages in {d1, prev, cur} of each bank
+  input  logic [3:0]                   new_fresh,
   output logic [3:0]                   new_permit,
 
   // PMT
@@ -63,7 +64,8 @@ module coal_miss_queue #(
   localparam logic [1:0] MISS       = 2'd1;
   localparam logic [1:0] PARK_WAIT  = 2'd2;
 
-  localparam int CREDIT_BITS = $clog2(ENTRIES + 17);
+  localparam int HELD_BITS = $clog2(ENTRIES + 17);
+  localparam int NEAR_MAX  = 8;
 
   logic [ENTRIES-1:0][2:0]       state;
   logic [ENTRIES-1:0][2:0]       state_next;
@@ -81,20 +83,25 @@ module coal_miss_queue #(
   logic [ENTRIES-1:0]            oldest_wait;
   logic [ENTRIES-1:0]            offer_select;
   logic [ENTRIES-1:0]            fill_select;
-  logic [ENTRIES-1:0][4:0]       free_below;
   logic [ENTRIES-1:0]            allocate;
   logic [ENTRIES-1:0][1:0]       allocate_bank;
   logic [ENTRIES-1:0]            candidate [4];     // one-hot, the k-th entry free in this cycle
+  logic [ENTRIES-1:0]            candidate_next [4];
+  logic [ENTRIES-1:0]            outside;
+  logic [ENTRIES-1:0][HELD_BITS-1:0] outside_below;
+  logic [ENTRIES-1:0]            spare [4];         // one-hot, the k-th free entry that is not a candidate
+  logic [2:0]                    candidate_count;
+  logic [2:0]                    park_count;
   logic [3:0]                    park;
-  logic [3:0][4:0]               park_below;
+  logic [3:0][2:0]               park_below;
   logic [3:0]                    parks_wait;
   logic                          waiting_any;
   logic                          waiting_two;
   logic [3:0]                    bank_ready;
-  logic [CREDIT_BITS-1:0]        spoken;
-  logic [CREDIT_BITS-1:0]        spoken_next;
-  logic [4:0]                    near_count;
-  logic [2:0]                    waiting_count;
+  logic [HELD_BITS-1:0]          early_next;
+  logic [HELD_BITS-1:0]          early;
+  logic [NEAR_MAX:0]             room;
+  logic [3:0]                    near_count;
   logic                          credit;
   logic                          fill_next;
   logic [5:0]                    fill_source_tag;
@@ -117,7 +124,7 @@ module coal_miss_queue #(
 
   coal_prefix_count #(
     .WIDTH      (4),
-    .COUNT_BITS (5)
+    .COUNT_BITS (3)
   ) u_park_rank (
     .bits  (park),
     .below (park_below)
@@ -136,21 +143,70 @@ module coal_miss_queue #(
     end
   end
 
-  // Candidates are the first four entries that stay free after this cycle, so that a park finds its entry
-  // in a flop. Entries freed in this cycle join them a cycle later, which the credit below allows for.
+  // The candidates of the next cycle are the ones this cycle leaves unused, followed by the first free
+  // entries that are not candidates now. Only the park count is then on the path from the lookup results.
+  // Entries freed in this cycle join a cycle later, which the credit below allows for.
+  assign outside = free & ~(candidate[0] | candidate[1] | candidate[2] | candidate[3]);
+
   coal_prefix_count #(
     .WIDTH      (ENTRIES),
-    .COUNT_BITS (5)
+    .COUNT_BITS (HELD_BITS)
   ) u_free_rank (
-    .bits  (free & ~allocate),
-    .below (free_below)
+    .bits  (outside),
+    .below (outside_below)
   );
+
+  for (genvar rank = 0; rank < 4; rank++) begin : g_spare
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+      assign spare[rank][i] = outside[i] & (outside_below[i] == HELD_BITS'(rank));
+    end
+  end
+
+  coal_bit_count #(
+    .WIDTH      (4),
+    .COUNT_BITS (3)
+  ) u_candidate_count (
+    .bits  ({|candidate[3], |candidate[2], |candidate[1], |candidate[0]}),
+    .count (candidate_count)
+  );
+
+  coal_bit_count #(
+    .WIDTH      (4),
+    .COUNT_BITS (3)
+  ) u_park_count (
+    .bits  (park),
+    .count (park_count)
+  );
+
+  // Candidates fill ranks from 0, and the credit never lets more pages park than there are candidates.
+  always_comb begin
+    for (int rank = 0; rank < 4; rank++) begin
+      candidate_next[rank] = '0;
+      for (int used = 0; used <= 4; used++) begin
+        for (int held = 0; held <= 4; held++) begin
+          if (park_count == 3'(used) && candidate_count == 3'(held)) begin
+            if (rank + used < held)
+              candidate_next[rank] = candidate[(rank + used) % 4];
+            else if (rank + used - held < 4)
+              candidate_next[rank] = spare[(rank + used - held) % 4];
+          end
+        end
+      end
+    end
+  end
 
   for (genvar rank = 0; rank < 4; rank++) begin : g_candidate
     always_ff @(posedge clk) begin
-      for (int i = 0; i < ENTRIES; i++)
-        candidate[rank][i] <= free[i] & !allocate[i] & (free_below[i] == 5'(rank));
+      if (!rst_n)
+        candidate[rank] <= ENTRIES'(1) << rank;
+      else
+        candidate[rank] <= candidate_next[rank];
     end
+  end
+
+  // Every pass page that parks finds its candidate.
+  for (genvar b = 0; b < 4; b++) begin : g_park_check
+    assert property (@(posedge clk) disable iff (!rst_n) park[b] |-> |candidate[park_below[b][1:0]]);
   end
 
   // AGE ORDER
@@ -213,7 +269,7 @@ module coal_miss_queue #(
         offer_vmid     = offer_vmid | vmid[i];
         offer_mask     = offer_mask | mask[i];
         offer_tag      = offer_tag | tag[i];
-        offer_entry    = offer_entry | 4'(i);
+        offer_entry    = offer_entry | ENTRY_BITS'(i);
         offer_resv     = offer_resv | (state[i] == READY_RESV);
         offer[bank[i]] = 1'b1;
       end
@@ -235,7 +291,7 @@ module coal_miss_queue #(
       if (fill_select[i] && !pf_valid)
         state_next[i] = FREE;
       for (int b = 0; b < 4; b++) begin
-        if (result_valid[b] && result_parked[b] && result_owner[b] == 4'(i)) begin
+        if (result_valid[b] && result_parked[b] && result_owner[b] == ENTRY_BITS'(i)) begin
           case (result_kind[b])
             HIT:       state_next[i] = FILL;
             MISS:      state_next[i] = FREE;
@@ -266,7 +322,7 @@ module coal_miss_queue #(
     logic [5:0]       stored_tag;
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      assign hit_here[b] = result_valid[b] & result_parked[b] & (result_owner[b] == 4'(i)) & (result_kind[b] == HIT);
+      assign hit_here[b] = result_valid[b] & result_parked[b] & (result_owner[b] == ENTRY_BITS'(i)) & (result_kind[b] == HIT);
     end
 
     assign write = allocate[i] | (|hit_here);
@@ -321,42 +377,45 @@ module coal_miss_queue #(
   end
 
   // PASS PAGE CREDIT
-  // Every pass page in flight may come back parked, so each one is counted against the free entries.
-  // The registered part counts busy entries and delay lines a cycle late, which errs on the safe side.
+  // A new page is sent only while the entries that stay free after this cycle cover every pass page that can
+  // still park: those in cur to d3, those parking now in d4, and one held back for each bank, which may send.
+  // The count is built over three cycles so that only the pages sent or parked in this cycle are added late.
+  // Pages in cur, prev and d1 two cycles back are now in cur to d3, except those sent fresh since. Entries
+  // freed in the last two cycles are still counted as busy, which errs on the safe side.
   coal_bit_count #(
     .WIDTH      (ENTRIES + 16),
-    .COUNT_BITS (CREDIT_BITS)
-  ) u_spoken (
-    .bits  ({~free, new_lookups[3][5:2], new_lookups[2][5:2], new_lookups[1][5:2], new_lookups[0][5:2]}),
-    .count (spoken_next)
+    .COUNT_BITS (HELD_BITS)
+  ) u_early (
+    .bits  ({~free, park, new_lookups[3], new_lookups[2], new_lookups[1], new_lookups[0]}),
+    .count (early_next)
+  );
+
+  coal_bit_count #(
+    .WIDTH      (8),
+    .COUNT_BITS (4)
+  ) u_near (
+    .bits  ({park, new_fresh}),
+    .count (near_count)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      spoken <= '0;
+      early <= '0;
     else
-      spoken <= spoken_next;
+      early <= early_next;
   end
 
-  coal_bit_count #(
-    .WIDTH      (12),
-    .COUNT_BITS (5)
-  ) u_near (
-    .bits  ({new_lookups[3][2:0], new_lookups[2][2:0], new_lookups[1][2:0], new_lookups[0][2:0]}),
-    .count (near_count)
-  );
+  // room[k]: k more pages may be sent or parked in this cycle
+  for (genvar near = 0; near <= NEAR_MAX; near++) begin : g_room
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        room[near] <= 1'b1;
+      else
+        room[near] <= early + HELD_BITS'(near_count) <= HELD_BITS'(ENTRIES - 4 - near);
+    end
+  end
 
-  coal_bit_count #(
-    .WIDTH      (4),
-    .COUNT_BITS (3)
-  ) u_waiting (
-    .bits  (new_waiting),
-    .count (waiting_count)
-  );
-
-  assign credit = (CREDIT_BITS+1)'(spoken) + (CREDIT_BITS+1)'(near_count) + (CREDIT_BITS+1)'(waiting_count)
-                  <= (CREDIT_BITS+1)'(ENTRIES);
-
+  assign credit     = room[near_count];
   assign new_permit = {4{credit}} & ~bank_ready;
 
   // FILL RESPONSE

@@ -16,7 +16,6 @@ module coal_slot #(
   input  logic [OWNER_BITS-1:0]   hand_context,
   output logic                    buffer_full,
   output logic                    buffer_full_next,
-  output logic                    buffer_busy,
 
   // PARKED PAGES
   input  logic                    offer,
@@ -45,7 +44,8 @@ module coal_slot #(
   input  logic                    res_fault,
   input  logic [27:0]             res_ppn,
 
-  output logic [5:0]              new_lookups,    // pass pages in {d4, d3, d2, d1, prev, cur}
+  output logic [2:0]              new_lookups,    // pass pages in {d1, prev, cur}
+  output logic                    new_fresh,      // first try of a pass page in cur
 
   output logic                    result_valid,
   output logic [1:0]              result_kind,
@@ -84,6 +84,7 @@ module coal_slot #(
   logic                    resend;
   logic                    new_ready;
   logic                    take_new;
+  logic                    buffer_busy;
   logic                    write_pointer;
   logic                    read_pointer;
   logic [1:0]              buffer_count;
@@ -258,8 +259,7 @@ module coal_slot #(
   // PASS PAGES IN FLIGHT
   assign new_lookups[0] = current_valid & !current_request[PARKED_BIT];
   assign new_lookups[1] = previous_valid & !previous_request[PARKED_BIT];
-  for (genvar stage = 0; stage < 4; stage++) begin : g_in_flight
-    assign new_lookups[stage+2] = delay_valid[stage] & !delay_request[stage][PARKED_BIT];
-  end
+  assign new_lookups[2] = delay_valid[0] & !delay_request[0][PARKED_BIT];
+  assign new_fresh      = new_lookups[0] & !current_retry;
 
 endmodule

@@ -23,7 +23,6 @@ module coal_split #(
   input  logic [3:0]                         slot_full_next,
   output logic                               busy_next,     // will hold a pass that cannot leave next cycle
   output logic [3:0]                         hand,
-  output logic [3:0]                         pending,       // pages left in the bank
   output logic [3:0][29:0]                   hand_vpn,
   output logic [3:0][LANES-1:0]              hand_mask,
   output logic [7:0]                         hand_vmid,
@@ -40,6 +39,7 @@ module coal_split #(
   logic [3:0]                       one_left;
   logic [3:0]                       two_left;
   logic [3:0]                       done_next;
+  logic [3:0]                       pending;                   // pages left in the bank
   logic                             valid_next;
   logic                             stage_clk;
 

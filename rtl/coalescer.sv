@@ -64,8 +64,10 @@ module coalescer #(
   localparam int ELEMENT_BITS = 33 + INDEX_BITS;          // {invalid, vpn[1:0], vpn[31:2], lane}
   localparam int PASS_BITS    = 14;                       // {vmid, tag}
   localparam int CONTEXTS     = 12;
-  localparam int OWNER_BITS   = 4;                        // pass context or miss queue entry
-  localparam int MISS_ENTRIES = 16;
+  localparam int CONTEXT_BITS = 4;
+  localparam int MISS_ENTRIES = 24;
+  localparam int ENTRY_BITS   = $clog2(MISS_ENTRIES);
+  localparam int OWNER_BITS   = ENTRY_BITS;               // pass context or miss queue entry
 
   // PIPELINE CONTROL
   // Every stage moves together. The stall is a flop, set from the next state of the pass stage, the slot
@@ -256,22 +258,20 @@ module coalescer #(
   );
 
   // C14 BANK SPLIT
-  logic [OWNER_BITS-1:0]      context_next;
+  logic [CONTEXT_BITS-1:0]    context_next;
   logic [3:0]                 slot_full;
-  logic [3:0]                 slot_busy;
   logic [3:0]                 hand;
-  logic [3:0]                 split_pending;
   logic [3:0][29:0]           hand_vpn;
   logic [3:0][LANES-1:0]      hand_mask;
   logic [7:0]                 hand_vmid;
   logic [5:0]                 hand_tag;
-  logic [OWNER_BITS-1:0]      hand_context;
+  logic [CONTEXT_BITS-1:0]    hand_context;
 
   coal_split #(
     .LANES        (LANES),
     .WIDTH        (SORT_WIDTH),
     .INDEX_BITS   (INDEX_BITS),
-    .CONTEXT_BITS (OWNER_BITS)
+    .CONTEXT_BITS (CONTEXT_BITS)
   ) u_split (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -289,7 +289,6 @@ module coalescer #(
     .slot_full_next (slot_full_next),
     .busy_next      (split_busy_next),
     .hand          (hand),
-    .pending       (split_pending),
     .hand_vpn      (hand_vpn),
     .hand_mask     (hand_mask),
     .hand_vmid     (hand_vmid),
@@ -303,11 +302,12 @@ module coalescer #(
   logic [7:0]                 offer_vmid;
   logic [LANES-1:0]           offer_mask;
   logic [5:0]                 offer_tag;
-  logic [3:0]                 offer_entry;
+  logic [ENTRY_BITS-1:0]      offer_entry;
   logic                       offer_resv;
   logic [3:0]                 offer_taken;
   logic [3:0]                 new_permit;
-  logic [3:0][5:0]            new_lookups;
+  logic [3:0][2:0]            new_lookups;
+  logic [3:0]                 new_fresh;
   logic [3:0]                 result_valid;
   logic [3:0][1:0]            result_kind;
   logic [3:0]                 result_fault;
@@ -315,6 +315,7 @@ module coalescer #(
   logic [3:0]                 result_parked;
   logic [3:0]                 result_resv;
   logic [3:0][OWNER_BITS-1:0] result_owner;
+  logic [3:0][CONTEXT_BITS-1:0] result_context;
   logic [3:0][29:0]           result_vpn;
   logic [3:0][7:0]            result_vmid;
   logic [3:0][LANES-1:0]      result_mask;
@@ -333,10 +334,9 @@ module coalescer #(
       .hand_vmid     (hand_vmid),
       .hand_mask     (hand_mask[bank]),
       .hand_tag      (hand_tag),
-      .hand_context  (hand_context),
+      .hand_context  (OWNER_BITS'(hand_context)),
       .buffer_full   (slot_full[bank]),
       .buffer_full_next (slot_full_next[bank]),
-      .buffer_busy   (slot_busy[bank]),
       .offer         (offer[bank]),
       .offer_vpn     (offer_vpn),
       .offer_vmid    (offer_vmid),
@@ -359,6 +359,7 @@ module coalescer #(
       .res_fault     (res_fault[bank]),
       .res_ppn       (res_ppn[28*bank +: 28]),
       .new_lookups   (new_lookups[bank]),
+      .new_fresh     (new_fresh[bank]),
       .result_valid  (result_valid[bank]),
       .result_kind   (result_kind[bank]),
       .result_fault  (result_fault[bank]),
@@ -371,12 +372,15 @@ module coalescer #(
       .result_mask   (result_mask[bank]),
       .result_tag    (result_tag[bank])
     );
+
+    assign result_context[bank] = result_owner[bank][CONTEXT_BITS-1:0];
   end
 
   // MISS QUEUE AND FILL PORT
   coal_miss_queue #(
-    .LANES   (LANES),
-    .ENTRIES (MISS_ENTRIES)
+    .LANES      (LANES),
+    .ENTRIES    (MISS_ENTRIES),
+    .ENTRY_BITS (ENTRY_BITS)
   ) u_miss_queue (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -401,7 +405,7 @@ module coalescer #(
     .offer_resv     (offer_resv),
     .offer_taken    (offer_taken),
     .new_lookups    (new_lookups),
-    .new_waiting    (slot_busy | split_pending),
+    .new_fresh      (new_fresh),
     .new_permit     (new_permit),
     .pf_valid       (pf_valid),
     .pf_tag         (pf_tag),
@@ -421,7 +425,7 @@ module coalescer #(
   coal_context #(
     .LANES        (LANES),
     .CONTEXTS     (CONTEXTS),
-    .CONTEXT_BITS (OWNER_BITS)
+    .CONTEXT_BITS (CONTEXT_BITS)
   ) u_context (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -436,7 +440,7 @@ module coalescer #(
     .result_fault   (result_fault),
     .result_ppn     (result_ppn),
     .result_parked  (result_parked),
-    .result_owner   (result_owner),
+    .result_owner   (result_context),
     .result_mask    (result_mask),
     .rsp_valid      (rsp_valid),
     .rsp_tag        (rsp_tag),
