@@ -95,15 +95,18 @@ register. T stages are in the top's band, B stages in ``tlb_banks``.
    * - C20
      - coalescer
      - result written into the pass context
-   * - C21, C22
+   * - C21
      - coalescer
-     - expansion of page results to the lanes, selection of the oldest finished context
-   * - C23
+     - the oldest finished context selected
+   * - C22
      - coalescer
      - hit response register at the quadrant port
 
 The hit response of a conflict-free, all-hit pass therefore leaves 23 cycles
-after its handshake cycle, against the limit of 25. One compare-exchange layer
+after its handshake cycle, against the limit of 25. The plan had separate
+expansion stages (C21, C22). We write each result into the lanes of its page
+mask when it arrives at C20, so expansion needs no stage of its own and the
+response register is at C22. One compare-exchange layer
 (a 33-bit magnitude compare and a 37-bit swap) takes about 400 ps at SS in RVT,
 so the sort cannot pair layers in a 709 ps cycle. The final figures of the RTL
 are in the table of sizes below.
@@ -138,23 +141,29 @@ holds at most two unanswered requests. A request that was not granted is
 presented again in t+2 with ``lk_retry`` set, ahead of any other page, so a
 lost page is always re-sent on the same cycle parity. Pages of the miss queue
 that are ready go next, and new pages last. A new page is only sent while the
-miss queue has a free entry for every unanswered lookup of the coalescer that
-could still come back parked.
+miss queue has a free entry for every page of the coalescer that could still
+come back parked. A page can park until its result reaches the last stage of the
+slot's delay line, so with one page in each bank that is 4 banks x 5 stages
+plus the 4 pages about to be sent, and the queue has exactly 24 entries. The
+count is assembled over three cycles and treats entries freed in the last two
+cycles as busy, so the quadrant may take passes more slowly while misses wait.
 
 Pass contexts
 ~~~~~~~~~~~~~
 
 A pass context holds the tag, the valid lanes, the lanes still waiting for a
 result and the per-lane ppn and fault. A HIT result writes its ppn and fault
-into the lanes of the page's mask. Any other result removes the page's lanes
+into the lanes of the page's mask. Results of different passes can reach the
+same lane in one cycle from different banks, so each lane register selects
+among the four banks. Any other result removes the page's lanes
 from the pass. When no lane is waiting, the context is finished, and finished
 contexts leave in acceptance order through the hit response register. There are
-16 contexts, more than the 9 that a conflict-free stream keeps busy.
+12 contexts, more than the 9 that a conflict-free stream keeps busy.
 
 Miss queue
 ~~~~~~~~~~
 
-The miss queue holds 16 parked pages with their vpn, VMID, lane mask and tag, in
+The miss queue holds 24 parked pages with their vpn, VMID, lane mask and tag, in
 one of three states.
 
 .. list-table::
