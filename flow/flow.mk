@@ -1,0 +1,156 @@
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+SIGNOFF_DIR ?= /opt/signoff
+BUILD := build
+THREADS := 4
+
+# Synthesis and repair pick from all three flavours by timing. SLVT may hold
+# at most 32% of a level's cells, so its share is counted after synthesis and
+# after placement.
+VT_FLAVOURS := RVT LVT SLVT
+LIB_FILES := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+
+# Cells without a scan twin (DFFHQx4, DFFLQx4, the set/reset flop, latches),
+# scan flops themselves, and the smallest drive strengths, whose pins are
+# hard to reach. ICGx1 is placed by the clock gate wrapper.
+DONT_USE := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+  *x1p*_ASAP7* *xp*_ASAP7*
+
+# LEVELS
+coalescer_RTL := rtl/coalescer.sv $(filter-out rtl/coalescer.sv,$(wildcard rtl/coal_*.sv)) flow/clock_gate.v
+coalescer_BLACKBOXES :=
+coalescer_MACROS :=
+coalescer_BLOCKS :=
+
+tlb_banks_RTL := rtl/tlb_banks.sv $(filter-out rtl/tlb_banks.sv,$(wildcard rtl/tlb_*.sv)) rtl/sram_128x64.sv flow/clock_gate.v
+tlb_banks_BLACKBOXES :=
+tlb_banks_MACROS := fakeram7_128x64
+tlb_banks_BLOCKS :=
+
+cheviot_tlb_RTL := rtl/cheviot_tlb.sv $(wildcard rtl/top_*.sv) rtl/sync_reset.sv rtl/regfile_32x46.sv \
+  rtl/coalescer.sv rtl/tlb_banks.sv flow/clock_gate.v
+cheviot_tlb_BLACKBOXES := coalescer tlb_banks
+cheviot_tlb_MACROS := fakeregfile_32x46
+cheviot_tlb_BLOCKS := coalescer tlb_banks
+
+FLOW_SCRIPTS := flow/load.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn scan place flow FORCE
+
+# Writes to $@ the digest of the files $1 and the words $2, and leaves $@
+# alone while it stays the same, so that a stage is redone only when the
+# content of its inputs changes, never for a date. A digest waits for the
+# files that it covers.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $1; echo '$2'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Environment of the layout stages of level $1.
+layout_env = LEVEL=$1 TOP=$1 SETTINGS=flow/settings/$1.tcl FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$(foreach m,$($1_MACROS),$(LEF_DIR)/$m.lef) $(foreach b,$($1_BLOCKS),$(BUILD)/$b/views/$b.lef)" \
+  LIB_FILES="$(LIB_FILES) $(foreach m,$($1_MACROS),$(LIB_DIR)/$m.lib) $(foreach b,$($1_BLOCKS),$(BUILD)/$b/views/$b.lib)" \
+  DONT_USE="$(DONT_USE)" SDC=constraints/$1.func.sdc \
+  NETLIST=$(BUILD)/$1/synth/netlist.v THREADS=$(THREADS)
+
+# Draws the placed DEF in the open viewer: $1 folder, $2 script, $3 environment.
+define run_picture
+	@env QT_QPA_PLATFORM=offscreen $3 openroad -threads $(THREADS) -no_splash -exit $2 > $1/picture.log 2>&1 || (tail -20 $1/picture.log; exit 1)
+endef
+
+define level_rules
+$1_KIT := $(LIB_FILES) $(TECH_LEF) $(CELL_LEFS) $(foreach m,$($1_MACROS),$(LIB_DIR)/$m.lib $(LEF_DIR)/$m.lef)
+$1_VIEWS := $(foreach b,$($1_BLOCKS),$(BUILD)/$b/views/$b.lef $(BUILD)/$b/views/$b.lib)
+$1_LAYOUT_INPUTS := flow/settings/$1.tcl constraints/$1.func.sdc $(FLOW_SCRIPTS) $$($1_KIT)
+
+# SYNTHESIS
+$(BUILD)/$1/synth/inputs.sha: FORCE
+	$$(call digest,$($1_RTL) constraints/$1.func.sdc tools/synth.tcl $$($1_KIT),$(DONT_USE) $($1_BLACKBOXES) $(THREADS))
+
+$(BUILD)/$1/synth/netlist.v: $(BUILD)/$1/synth/inputs.sha
+	$$(call run_synth,$1,$(BUILD)/$1/synth,TOP=$1 RTL_FILES="$($1_RTL)" BLACKBOXES="$($1_BLACKBOXES)" \
+	  SDC=constraints/$1.func.sdc SIGNOFF_DIR=$(SIGNOFF_DIR) THREADS=$(THREADS) \
+	  LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(foreach m,$($1_MACROS),$(LIB_DIR)/$m.lib)" DONT_USE="$(DONT_USE)")
+
+# FLOORPLAN
+$(BUILD)/$1/floorplan/inputs.sha: FORCE $(BUILD)/$1/synth/netlist.v $$($1_VIEWS)
+	$$(call digest,$$($1_LAYOUT_INPUTS) flow/floorplan.tcl flow/pins.tcl flow/floorplan/$1.tcl $(BUILD)/$1/synth/netlist.v $$($1_VIEWS),$(DONT_USE))
+
+$(BUILD)/$1/floorplan/floorplan.odb: $(BUILD)/$1/floorplan/inputs.sha $(BUILD)/$1/synth/netlist.v $$($1_VIEWS)
+	$$(call run_layout,$(BUILD)/$1/floorplan,flow/floorplan.tcl,$(call layout_env,$1) OUT_DIR=$(BUILD)/$1/floorplan)
+
+# POWER GRID
+$(BUILD)/$1/pdn/inputs.sha: FORCE $(BUILD)/$1/floorplan/floorplan.odb
+	$$(call digest,$$($1_LAYOUT_INPUTS) flow/pdn.tcl $(BUILD)/$1/floorplan/floorplan.odb,)
+
+$(BUILD)/$1/pdn/pdn.odb: $(BUILD)/$1/pdn/inputs.sha $(BUILD)/$1/floorplan/floorplan.odb
+	$$(call run_layout,$(BUILD)/$1/pdn,flow/pdn.tcl,$(call layout_env,$1) INPUT_DB=$(BUILD)/$1/floorplan/floorplan.odb OUT_DIR=$(BUILD)/$1/pdn)
+
+# SCAN SWAP, FIRST PLACEMENT AND STITCH
+$(BUILD)/$1/scan/inputs.sha: FORCE $(BUILD)/$1/pdn/pdn.odb
+	$$(call digest,$$($1_LAYOUT_INPUTS) flow/scan.tcl $(BUILD)/$1/pdn/pdn.odb,)
+
+$(BUILD)/$1/scan/scan.odb: $(BUILD)/$1/scan/inputs.sha $(BUILD)/$1/pdn/pdn.odb
+	$$(call run_layout,$(BUILD)/$1/scan,flow/scan.tcl,$(call layout_env,$1) INPUT_DB=$(BUILD)/$1/pdn/pdn.odb OUT_DIR=$(BUILD)/$1/scan)
+
+# PLACEMENT
+$(BUILD)/$1/place/inputs.sha: FORCE $(BUILD)/$1/scan/scan.odb
+	$$(call digest,$$($1_LAYOUT_INPUTS) flow/place.tcl flow/picture.tcl tools/hooks/place_repair.tcl $(BUILD)/$1/scan/scan.odb,)
+
+$(BUILD)/$1/place/placed.odb: $(BUILD)/$1/place/inputs.sha $(BUILD)/$1/scan/scan.odb
+	$$(call run_layout,$(BUILD)/$1/place,flow/place.tcl,$(call layout_env,$1) INPUT_DB=$(BUILD)/$1/scan/scan.odb OUT_DIR=$(BUILD)/$1/place)
+	$$(call run_picture,$(BUILD)/$1/place,flow/picture.tcl,$(call layout_env,$1) DEF=$(BUILD)/$1/place/placed.def IMAGE=$(BUILD)/$1/place/placed.png)
+
+$(BUILD)/$1/place/placed.def: $(BUILD)/$1/place/placed.odb
+
+# VIEWS OF A PARTITION FOR THE TOP
+$(BUILD)/$1/views/inputs.sha: FORCE $(BUILD)/$1/place/placed.odb
+	$$(call digest,$$($1_LAYOUT_INPUTS) flow/views.tcl $(BUILD)/$1/place/placed.odb,)
+
+$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/views/inputs.sha $(BUILD)/$1/place/placed.odb
+	@grep -v '^set_driving_cell' constraints/$1.func.sdc > $(BUILD)/$1/views/views.sdc
+	$$(call run_layout,$(BUILD)/$1/views,flow/views.tcl,$(call layout_env,$1) SDC=$(BUILD)/$1/views/views.sdc \
+	  INPUT_DB=$(BUILD)/$1/place/placed.odb OUT_DIR=$(BUILD)/$1/views)
+
+$(BUILD)/$1/views/$1.lib: $(BUILD)/$1/views/$1.lef
+
+.PHONY: synth-$1 floorplan-$1 pdn-$1 scan-$1 place-$1 flow-$1 views-$1
+synth-$1: $(BUILD)/$1/synth/netlist.v
+floorplan-$1: $(BUILD)/$1/floorplan/floorplan.odb
+pdn-$1: $(BUILD)/$1/pdn/pdn.odb
+scan-$1: $(BUILD)/$1/scan/scan.odb
+place-$1: $(BUILD)/$1/place/placed.odb
+flow-$1: place-$1
+views-$1: $(BUILD)/$1/views/$1.lef
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+pdn: $(foreach level,$(LEVELS),pdn-$(level))
+scan: $(foreach level,$(LEVELS),scan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+flow: place
+
+# The floorplan check must reject a known bad placement.
+.PHONY: check-floorplan-test
+check-floorplan-test:
+	@if python3 scripts/check_floorplan.py --level coalescer --def tests/cases/check_floorplan_bad.def; then \
+	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan.py rejects tests/cases/check_floorplan_bad.def, as it should"; \
+	fi

@@ -1,0 +1,27 @@
+source $::env(SETTINGS)
+
+# DESIGN
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+if {![info exists ::env(INPUT_DB)]} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+}
+
+# TIMING
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,6 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+save_image -resolution 0.25 $::env(IMAGE)

@@ -1,0 +1,131 @@
+source $::env(FLOW_DIR)/load.tcl
+set db [ord::get_db]
+
+# Net of a port, made if the port has none.
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# SCAN SWAP
+# Each flop becomes its scan twin under the same name. DFFHQN and SDFH both
+# give the inverted state on QN, so the netlist keeps its polarity. Shifting
+# goes from QN to SI, so every stage of a chain inverts.
+set scan_enable [port_net scan_en]
+set flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regsub {^DFF(H|L)QN(x[0-9])} $master_name {SDF\1\2} twin_name]} {
+    continue
+  }
+  set twin [$db findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    error "no scan twin $twin_name for $master_name"
+  }
+  set name [$inst getName]
+  set scan [odb::dbInst_create $block $twin "$name.scan"]
+  foreach pin {D CLK QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  [$scan findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $scan rename $name
+  lappend flops $scan
+}
+global_connect
+puts "swapped [llength $flops] flops"
+
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    error "[$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+  }
+}
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# CHAINS
+# Flops are ordered in bands across the die, south to north, each band
+# serpentine in rows of ten cell rows, and the order is cut into equal chains
+# of neighbours.
+set band [expr {10 * 0.27 * $dbu}]
+set ordered {}
+foreach flop $flops {
+  lassign [$flop getLocation] x y
+  set row [expr {int($y / $band)}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend ordered [list $row $along $flop]
+}
+set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $ordered]] { lindex $entry 2 }]
+
+set count [llength $ordered]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set members [lrange $ordered $first $last]
+
+  # A synchronizer's first stage may go metastable, so it never ends a chain.
+  set tail [lindex $members end]
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern [$tail getName]] && [llength $members] > 1} {
+      set members [lreplace $members end-1 end $tail [lindex $members end-1]]
+      break
+    }
+  }
+
+  set port [expr {$scan_first_port + $chain}]
+  set previous [port_net "scan_in\[$port\]"]
+  foreach flop $members {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName].scan_out"]
+      $output connect $previous
+    }
+  }
+
+  # The chain's end replaces whatever the RTL tied to scan_out.
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  set old [$scan_out getNet]
+  if {$old ne "NULL"} {
+    $scan_out disconnect
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $scan_out connect $previous
+  puts [format "chain %d: scan_in\[%d\] to scan_out\[%d\], %d flops" $chain $port $port [llength $members]]
+  if {[llength $members] > $scan_chain_limit} {
+    puts "Warning: chain $chain holds [llength $members] flops, over $scan_chain_limit"
+  }
+}
+
+# RESULTS
+set out $::env(OUT_DIR)
+write_def $out/scan.def
+write_db $out/scan.odb.tmp
+file rename -force $out/scan.odb.tmp $out/scan.odb

@@ -1,0 +1,28 @@
+# FLOORPLAN
+set die_ratio 1.5             ;# die height over width
+set channel 8                 ;# between partitions, and between a partition and top-level rows, um
+set channel_limit 12
+set core_margin 0
+set macro_halo 8
+set tap_distance 25
+set top_layer M7
+
+# MACROS
+set partition_orientations {u_coal0 R0 u_coal1 MX u_coal2 MY u_coal3 R180 u_tlb R0}
+set regfile_orientations {R0 MY}
+set band_height 80            ;# band of top-level rows centred at mid-height, um
+
+# PINS
+set quadrant_sides {q0 west q1 west q2 east q3 east}
+set north_layers {M5}
+set bus_layer M7
+set bus_window 72             ;# middle M7 tracks of the centre column kept for ldret, um
+
+# SCAN
+set scan_chains 4
+set scan_first_port 36
+set scan_chain_limit 2000
+set sync_first_stages {u_core_reset_sync.first_stage* u_axi_reset_sync.first_stage*}
+
+# PLACEMENT
+set place_density 0.50
