@@ -240,7 +240,7 @@ Registers
      - ``INV_COMMAND``
      - write
      - reads 0
-     - bits 1:0 kind (0 none, 1 all, 2 by VMID, 3 by page), bits 15:8 VMID
+     - bits 1:0 kind (0 none, 1 all, 2 by VMID, 3 by page), bits 15:8 VMID; by page removes {``INV_VPN``, VMID}
 
 Byte strobes apply to every writable register. Other addresses read 0 and
 ignore writes. A write to ``INV_COMMAND`` starts the invalidation, and its write
@@ -267,8 +267,10 @@ response or in one fill response for its page.
 
 The result of a lane is the translation of its {vpn, VMID} that the L2 TLB
 returned for a request made while the lane's pass was in the block or before.
-If the VMID is disabled, the lane is reported in the hit response with fault 1
-and ppn 0, and no L2 request is made.
+If the VMID is disabled, the lane is reported with fault 1 and ppn 0, and no L2
+request is made. This is in the hit response, except for a page that had already
+missed and waits inside the block when the VMID is disabled, whose lanes get it
+in their fill response.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -328,10 +330,12 @@ Both resets are active low. Logic is reset synchronously inside.
      - the AXI channels and every register (every VMID disabled)
      - the TLB contents, passes and misses
 
-- While ``rst_n`` is low, and for up to 4 ``clk`` cycles after it rises,
-  ``qN_req_ready`` and ``l2_rsp_ready`` are 0, and the block sends no response
-  and no L2 request. ``axi_awready`` and ``axi_wready`` are 0 while the core is
-  in reset, so no write is taken. Reads continue.
+- ``rst_n`` reaches the logic through a synchronizer and a distribution
+  register. From at most 4 ``clk`` cycles after ``rst_n`` falls until at most 4
+  cycles after it rises, the core is in reset: ``qN_req_ready`` and
+  ``l2_rsp_ready`` are 0, and the block sends no response and no L2 request.
+  ``axi_awready`` and ``axi_wready`` are 0 while the core is in reset, so no
+  write is taken. Reads continue.
 - The L2 TLB link is reset with ``rst_n``. The L2 TLB must drop its outstanding
   requests and responses, because the identifiers are reused after the reset.
 - A pass taken in the last cycles before ``rst_n`` reaches the logic is lost, and

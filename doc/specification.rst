@@ -277,6 +277,12 @@ quadrant qualifies. It is never FREE in that cycle, and a miss at T19 in that
 cycle cannot allocate it. A released reservation makes its entry free, and the
 rule applies again in the same cycle.
 
+In the RTL a quadrant that shows ``parked`` and has no reservation takes the
+highest free entry in the same cycle, while T19 allocates the lowest, so when a
+single entry is free the reservation keeps it. A released reservation is free
+again in the next cycle and cannot be taken by T19 in between. This has the
+effect of the rule above with one cycle of delay on a release.
+
 A quadrant has at most one reservation at a time, so a wake always finds a WAIT
 entry. The oldest WAIT entry is the one that entered WAIT first, counting a page
 that went back to WAIT as new. A lookup shared by several quadrants carries a
@@ -289,8 +295,12 @@ Fill
 ~~~~
 
 The L2 request of each entry is sent in allocation order, with the entry index
-as ``l2_req_id``. The PMT takes an L2 response when its fill unit is idle. The
-entry moves to FILL and asks the arbiter of bank vpn[1:0] for a fill operation.
+as ``l2_req_id``. The allocation is queued one cycle after T19, and the entry
+turns to WAIT when its request enters the port register. The PMT takes an L2
+response when its fill unit is idle and registers it first, because of the
+390 ps input budget. One cycle later the entry moves to FILL and its key is
+read, and in the cycle after that it asks the arbiter of bank vpn[1:0] for a
+fill operation, so the fill unit takes at most one response in three cycles.
 At the grant (cycle g) the entry enters WINDOW, the bank writes the way that its
 replacement state picks at the end of g+1, and the waiters are read. One fill
 response is sent to each waiting quadrant through ``pf_*`` in g+2, and the
@@ -326,6 +336,13 @@ entry allocates a new one.
 
 The write response follows three cycles after the last operation's B18, so a
 lookup granted after the response never returns the invalidated translation.
+Unforced walk steps use only cycles with no lookup and no fill, and a forced step
+ranks with the invalidation steps. Every fill and step counts toward the parity
+limit. ``inv_all`` needs all four banks to allow a step in one cycle. An entry
+allocated in the marking cycle is not marked, since its L2 request is made after
+the invalidation started. The waiters' regfile write lands one cycle after T19,
+with a bypass for a read of the same entry on that edge, and window translations
+are held in a three-stage pipeline rather than in the entries.
 
 TLB array
 ---------
