@@ -2,7 +2,7 @@ CHEVIOT-TLB interface
 =====================
 
 This is what the ports and registers of ``cheviot_tlb`` show. A testbench can be
-written from it alone. ``LANES`` is 16. Lane i of a bus ``x`` of width w per lane
+written from it alone. ``LANES`` is 8. Lane i of a bus ``x`` of width w per lane
 is ``x[w*i +: w]``.
 
 Ports
@@ -279,7 +279,7 @@ A quadrant takes one pass per cycle while the unique pages of its passes fall
 in different banks (bank = vpn[1:0]) that no other quadrant needs in those
 cycles, and all pages hit. A pass with k pages in one bank holds the quadrant
 for k cycles. The hit response of a pass whose pages all hit, without
-contention, leaves 23 cycles after the cycle in which the pass was taken, and
+contention, leaves 19 cycles after the cycle in which the pass was taken, and
 never more than 25.
 
 Two quadrants with the same {vpn, VMID} in one bank in one cycle share the

@@ -54,7 +54,10 @@ Pipeline
 --------
 
 Cycle C0 is the cycle after the pass handshake, with the pass in the input
-register. T stages are in the top's band, B stages in ``tlb_banks``.
+register. T stages are in the top's band, B stages in ``tlb_banks``. The table
+is for 16 lanes, the size that the plan started from. At the design's 8 lanes
+the sort has six layers (C1 to C6) and every later stage comes four cycles
+earlier, so the hit response leaves 19 cycles after the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -564,4 +567,57 @@ No chain ends on a synchronizer's first stage. Every clock gate takes
 Sizes
 -----
 
-Filled in from the first synthesis of each level.
+The first synthesis of every level at ``LANES`` = 16 gave 78,823 cells in each
+coalescer, 26,049 in ``tlb_banks`` (16 of them SRAMs) and 31,565 of the top's own
+(with two regfiles), 372,906 in all. The coalescer is larger than planned,
+mostly because each pass context keeps a 29-bit result per lane with a four-way
+bank select, and the top because of the four 32-way PMT searches. We synthesized
+the coalescer at other sizes with the same script and settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - coalescer cells
+     - flip-flops
+     - hit latency (cycles)
+     - total cells
+   * - 16
+     - 78,823
+     - 21,021
+     - 23
+     - 372,906
+   * - 14
+     - 74,675
+     - 19,903
+     - 23
+     - 356,314
+   * - 12
+     - 71,081
+     - 18,785
+     - 23
+     - 341,938
+   * - 10
+     - 66,641
+     - 17,667
+     - 23
+     - 324,178
+   * - 9
+     - 65,180
+     - 17,108
+     - 23
+     - 318,334
+   * - 8
+     - 43,562
+     - 10,997
+     - 19
+     - 231,862
+
+Below 16 lanes the bitonic network still sorts 16 positions, so the sizes from 9
+to 15 differ little. ``LANES`` = 8 brings the total nearest 270,000 (38,000 under,
+against 48,000 over at 9), so it is the value of the design. A 32-lane warp then
+takes four passes a quadrant, and the sort has six layers, so the hit response of
+a conflict-free pass leaves 19 cycles after its handshake. Every level stays
+well under the 110,000 cells that the sign-off machine can take in one level.
+The counts are by ``make synth`` of the commit that set the value (figures in
+the README).

@@ -1,6 +1,6 @@
 // Lane page coalescer and shared L1 TLB of one shader core.
 module cheviot_tlb #(
-  localparam int LANES = 16      // equal to the default in coalescer
+  localparam int LANES = 8       // equal to the default in coalescer
 ) (
   input  logic                   clk,
   input  logic                   rst_n,          // asynchronous assertion, synchronized inside

@@ -1,6 +1,6 @@
 // Lane page coalescer of one quadrant: sort, merge, bank slots and lane results.
 module coalescer #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,          // registered core reset from the top

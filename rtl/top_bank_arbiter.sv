@@ -1,6 +1,6 @@
 // Bank arbiter at T16 with the bank operation and sharer registers of one bank.
 module top_bank_arbiter #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                   clk,
   input  logic                   reset_n,

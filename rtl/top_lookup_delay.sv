@@ -1,6 +1,6 @@
 // Sharer set of one bank carried from T16 to T19, with the VMID enable check.
 module top_lookup_delay #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                   clk,
   input  logic                   reset_n,

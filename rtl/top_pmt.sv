@@ -1,6 +1,6 @@
 // Pending-miss table with the T19 result stage, reservations, L2 link and fill unit.
 module top_pmt #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
