@@ -18,18 +18,20 @@ lock:
 reference:
 	python3 model/test_reference.py
 
-bench:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
-	done
+bench: $(foreach level,$(LEVELS),bench-$(level))
 
-early:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early build/$$level/place/placed.def --out build/signoff/$$level.early || exit 1; \
-	done
+# The three levels share one testbench, so their runs go side by side.
+bench-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench --out build/signoff/$*.bench
 
-check:
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-%: build/%/place/placed.def
+	signoff run signoff/$*.toml -j 4 --early build/$*/place/placed.def --out build/signoff/$*.early
+
+check: place
 	python3 scripts/check_floorplan.py
+	$(MAKE) check-floorplan-test
 
 # PROTOCOL MODELS, outside CI
 model:

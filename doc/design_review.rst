@@ -22,27 +22,27 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Two quadrants stream different pages into bank 0. The round-robin pointer alternates, and a lost page is re-sent two cycles later, always in the cycle that the other quadrant owns, so it loses for ever.
      - high
      - Re-sent pages carry a retry bit and are granted ahead of new ones by their own pointer. The bound is stated in the specification (Bank arbiter).
-     - pipeline model; ``test=conflict`` with two and four quadrants on one bank
+     - pipeline model; ``test=conflicts`` with two and four quadrants on one bank
    * - R2
      - A pass misses on a page that an earlier pass of the same quadrant waits on. The PMT refuses it and the pass polls the bank until the L2 fill, so its hit lanes come back after the L2 latency.
      - high
      - A missed page leaves its pass at once. The hit response goes when every page has a lookup result. Refused misses wait in the coalescer's miss queue.
-     - ``test=miss``: warp split in two passes on one missing page, and a pass missing in four banks
+     - ``test=misses``: warp split in two passes on one missing page, and a pass missing in four banks
    * - R3
      - An invalidation marks a pending entry. A lookup granted after the write response merges into it and gets the stale translation at the fill.
      - high
      - A marked entry takes no waiters and answers nothing. A miss that matches only a marked entry allocates a new one.
-     - message model; ``test=invalidate``
+     - message model; ``test=invalidation``
    * - R4
      - A VMID walk with priority over every request stalls all quadrants for 128 rounds. A burst of fills does the same.
      - medium
      - Walk steps use free bank cycles and one forced step after three cycles without one. Fills and steps take at most every other cycle of a parity while a retry waits.
-     - pipeline model; ``test=invalidate`` measures the walk and hit latency during it
+     - pipeline model; ``test=invalidation`` measures the walk and hit latency during it
    * - R5
      - ``aclk_phase`` high for two cycles lets two AXI clock edges through 709 ps apart on paths timed at 1.418 ns. Held low, the AXI logic gets no edge.
      - medium
      - The gate opens only when ``aclk_phase`` is high and it did not open in the cycle before. Capture uses three ``clk`` pulses with ``aclk_phase`` high. ``aclk_phase`` changes phase only in AXI reset.
-     - ``test=aclk_phase``
+     - ``test=aclk``
    * - R6
      - Waiter valid bits in the regfiles are random after reset, so the first fill sends ghost fill responses.
      - medium
@@ -72,12 +72,12 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Four quadrants send different pages to one bank. With one retry pointer, the winners settle into a rotation in which one quadrant's page is always presented on the cycles that another quadrant wins. Fills allowed one cycle in two can block a lone retry the same way.
      - high
      - One retry pointer per cycle parity, and the one-in-two limit on fills and steps counted per parity. The bound is stated in re-sends and cycles.
-     - pipeline model with four quadrants; ``test=conflict``
+     - pipeline model with four quadrants; ``test=conflicts``
    * - S2
      - A parked miss looks up again after an entry frees, but a new miss of another quadrant reaches the PMT first, every time. The parked page is never served. A miss refused only because of a same-cycle collision waits for an L2 round trip.
      - high
      - A freed entry is reserved for a quadrant with parked misses, in round-robin order, and the quadrant is woken. Collision refusals are looked up again at once.
-     - message model; ``test=miss`` (parked miss under a stream of new misses)
+     - message model; ``test=misses`` (parked miss under a stream of new misses)
    * - S3
      - An L2 response owed from before a core reset matches an identifier that a new request reuses after it, and is installed for the wrong page.
      - high
@@ -91,5 +91,5 @@ Bench runs are named by their plusargs (``test=NAME``).
    * - S5
      - The top's IR-drop analysis has no current for the five partitions, so the top passes almost unloaded.
      - medium
-     - Each partition's power from its own sign-off run is added to the top's analysis as a macro power figure, and a missing figure fails the analysis. Not built yet.
-     - top IR-drop run (open)
+     - The sign-off command adds each hardened block's power from the block's own sign-off run to the top's IR-drop analysis unless a figure is given, and the top's run needs those runs. The top's limits therefore name only the regfiles. Not yet seen in a run.
+     - the top's whole sign-off run (not run yet)
