@@ -372,8 +372,8 @@ Requests that meet
      - served in turn; order free; bounded as above
    * - a miss and a fill on one page
      - the miss joins the pending request, or is answered from the filled translation; never a second L2 request while the first is pending
-   * - two passes of one quadrant missing on one page
-     - the first waits for the L2 request; the second is reported by its own fill response after the first, from the same translation
+   * - several passes of one quadrant missing on one page
+     - the first waits for the L2 request; each later one is reported by its own fill response after the first's, from the same translation, in any order among themselves
    * - an invalidation and a pending miss on its page
      - the waiting lanes get the L2 translation; it is not installed; later passes request it again
    * - an invalidation and a later lookup of its page

@@ -1,7 +1,6 @@
 import json
 import sys
 
-LANES = 16
 MASK64 = (1 << 64) - 1
 
 
@@ -40,13 +39,14 @@ class Pass:
         self.vmid = event["vmid"]
         self.taken = event["t"]
         self.vpn = [None if v is None or v < 0 else v for v in event["lanes"]]
-        self.open = {i for i in range(LANES) if self.vpn[i] is not None}
+        self.lanes = len(self.vpn)
+        self.open = {i for i in range(self.lanes) if self.vpn[i] is not None}
         self.hit_seen = False
         self.lowest = {}
         self.enable_values = set()
 
     def group(self, lane):
-        return {i for i in range(LANES) if self.vpn[i] is not None and self.vpn[i] == self.vpn[lane]}
+        return {i for i in range(self.lanes) if self.vpn[i] is not None and self.vpn[i] == self.vpn[lane]}
 
 
 class Checker:
@@ -165,10 +165,13 @@ class Checker:
         p = waiting[0]
         if event["tag"] != p.tag:
             self.error("q%d hit response tag %d, expected %d" % (q, event["tag"], p.tag))
-        lanes = {i for i in range(LANES) if mask >> i & 1}
+        if len(event["ppn"]) != p.lanes or mask >> p.lanes:
+            self.error("q%d tag %d hit response is not %d lanes wide" % (q, p.tag, p.lanes))
+            return
+        lanes = {i for i in range(p.lanes) if mask >> i & 1}
         if lanes - p.open:
             self.error("q%d tag %d hit response reports lanes %s not open" % (q, p.tag, sorted(lanes - p.open)))
-        for lane in range(LANES):
+        for lane in range(p.lanes):
             ppn, fault = event["ppn"][lane], event["fault"] >> lane & 1
             if lane not in lanes:
                 if ppn or fault:
@@ -192,7 +195,10 @@ class Checker:
             self.error("q%d fill response for tag %d with no pass in flight" % (q, event["tag"]))
             return
         p = owners[0]
-        lanes = {i for i in range(LANES) if mask >> i & 1}
+        if mask >> p.lanes:
+            self.error("q%d tag %d fill response reports lanes beyond the %d of the pass" % (q, p.tag, p.lanes))
+            return
+        lanes = {i for i in range(p.lanes) if mask >> i & 1}
         if not lanes:
             self.error("q%d tag %d fill response with no lanes" % (q, p.tag))
             return

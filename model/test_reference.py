@@ -75,7 +75,7 @@ class ReferenceTest(unittest.TestCase):
         self.assertFails(events, "disabled VMID missing")
 
     def test_translation_not_returned_by_l2(self):
-        events = edited(self.good, 124, "hit", ppn=[0, 0, 4098] + [0] * 13)
+        events = edited(self.good, 124, "hit", ppn=[0, 0, 4098] + [0] * 5)
         self.assertFails(events, "lane 2 shows ppn 0x1002")
 
     def test_pass_inside_invalidation_may_see_either(self):
@@ -84,6 +84,35 @@ class ReferenceTest(unittest.TestCase):
         events = [e for e in events if not (e["t"] in (121, 140) and e["ev"] in ("l2req", "l2rsp"))]
         events = edited(events, 146, "fill", ppn=4096)
         self.assertEqual(run(sorted(events, key=lambda e: e["t"])), [])
+
+    def test_waiting_miss_of_a_disabled_vmid_fills_with_fault(self):
+        events = [e for e in self.good if e["t"] <= 75]
+        events += [{"t": 50, "ev": "en", "reg": 0, "value": 28}, {"t": 52, "ev": "en_done", "reg": 0},
+                   {"t": 200, "ev": "end"}]
+        events = edited(events, 65, "fill", ppn=0, fault=1)
+        self.assertEqual(run(sorted(events, key=lambda e: e["t"])), [])
+
+    def test_page_invalidation_keeps_other_vmids(self):
+        events = edited(self.good, 80, "inv", vmid=2)
+        events = edited(events, 95, "inv_done", vmid=2)
+        events = [e for e in events if not (e["t"] in (121, 140) and e["ev"] in ("l2req", "l2rsp"))]
+        events = edited(events, 146, "fill", ppn=4096)
+        self.assertEqual(run(events), [])
+
+    def test_trace_of_sixteen_lanes(self):
+        wide = []
+        for event in self.good:
+            event = dict(event)
+            if event["ev"] == "pass":
+                event["lanes"] = event["lanes"] + [-1] * 8
+            if event["ev"] == "hit":
+                event["ppn"] = event["ppn"] + [0] * 8
+            wide.append(event)
+        self.assertEqual(run(wide), [])
+
+    def test_hit_response_of_another_width(self):
+        events = edited(self.good, 124, "hit", ppn=[0, 0, 4097] + [0] * 13)
+        self.assertFails(events, "not 8 lanes wide")
 
     def test_core_reset_drops_passes(self):
         events = [e for e in self.good if e["t"] <= 44] + [{"t": 50, "ev": "core_reset"}, {"t": 200, "ev": "end"}]

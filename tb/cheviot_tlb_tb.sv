@@ -3,11 +3,14 @@
 
 module cheviot_tlb_tb;
 
-  localparam int LANES = 8;
+  parameter int LANES = 8;
+  localparam bit [LANES-1:0] ALL_LANES = '1;
   localparam int AXI_RESET_GRACE = 4;      // AXI edges before the port must look reset
+  localparam int CORE_RESET_ENTRY = 4;     // clk cycles from rst_n falling until the core must look reset
   localparam int ORPHAN_COMMIT = 600;      // cycles for an unanswered invalidation to finish
   localparam int WALK_LIMIT = 530;         // VMID walk, write handshake to response
   localparam int HIT_LIMIT = 25;
+  localparam int HIT_LATENCY = (LANES > 8) ? 23 : 19;   // the sort has 6 layers at 8 lanes, 10 above
   localparam int LOST_LIMIT = 18;
 
   // CLOCKS, RESETS AND STATIC INPUTS
@@ -112,8 +115,8 @@ module cheviot_tlb_tb;
 
   // PASS AND TRANSFER RECORDS
   class Pass;
-    bit [15:0] lanes;
-    bit [31:0] vpn [16];
+    bit [LANES-1:0] lanes;
+    bit [31:0] vpn [LANES];
     bit [7:0]  vmid;
     bit [5:0]  tag;
     bit        fixed_tag;
@@ -121,15 +124,15 @@ module cheviot_tlb_tb;
     longint    taken;
     longint    hit_at;
     longint    done_at;
-    longint    fill_at [16];
-    bit [27:0] ppn [16];
-    bit [15:0] fault;
-    bit [15:0] open;
-    bit [15:0] must_hit;           // lanes that must come in the hit response
+    longint    fill_at [LANES];
+    bit [27:0] ppn [LANES];
+    bit [LANES-1:0] fault;
+    bit [LANES-1:0] open;
+    bit [LANES-1:0] must_hit;           // lanes that must come in the hit response
     bit        hit_seen;
     bit        retired;
     bit        lost;
-    int        lo [16];            // oldest allowed page-table version per lane
+    int        lo [LANES];          // oldest allowed page-table version per lane
     bit        en_val;
     bit        en_amb;
     int        en_cnt;
@@ -139,7 +142,7 @@ module cheviot_tlb_tb;
       taken = -1; hit_at = -1; done_at = -1; fault = '0; open = '0; must_hit = '0;
       hit_seen = 1'b0; retired = 1'b0; lost = 1'b0;
       en_val = 1'b0; en_amb = 1'b0; en_cnt = 0; group = 0;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < LANES; i++) begin
         vpn[i] = '0; fill_at[i] = -1; ppn[i] = '0; lo[i] = 0;
       end
     endfunction
@@ -205,6 +208,8 @@ module cheviot_tlb_tb;
   int       reset_loud = 0;
   int       reset_loud_max = 0;
   int       axi_write_grace_max = 0;
+  longint   reset_rise_at = -1;
+  int       reset_release_max = -1;
 
   // page table versions: issued and committed per scope
   int       ep_all = 0, cm_all = 0;
@@ -274,12 +279,13 @@ module cheviot_tlb_tb;
   int        grp_taken [32];
   int        grp_passes [32];
   int        fill_before_hit = 0;
+  int        warp_fills_reordered = 0;
   longint    fresh_count = 0;
 
   // next values of the driven inputs
   bit [3:0]          nx_req_valid = '0;
-  bit [15:0]         nx_req_lanes [4];
-  bit [511:0]        nx_req_vpn [4];
+  bit [LANES-1:0]    nx_req_lanes [4];
+  bit [32*LANES-1:0] nx_req_vpn [4];
   bit [7:0]          nx_req_vmid [4];
   bit [5:0]          nx_req_tag [4];
   bit                nx_l2_req_ready = 1'b0, nx_l2_rsp_valid = 1'b0;
@@ -345,6 +351,7 @@ module cheviot_tlb_tb;
   // the verdict is the last line, and a failure also raises $error for the simulator's exit code
   function automatic void finish_run();
     if (reset_loud_max > 0) $display("FIGURE core_reset_active_cycles_max %0d", reset_loud_max);
+    if (reset_release_max >= 0) $display("FIGURE core_reset_release_cycles_max %0d", reset_release_max);
     if (axi_write_grace_max > 0) $display("FIGURE axi_write_ready_in_core_reset_cycles_max %0d", axi_write_grace_max);
     $display("FIGURE cycles %0d", cyc);
     $display("FIGURE l2_requests %0d", l2_requests);
@@ -373,13 +380,13 @@ module cheviot_tlb_tb;
   endfunction
 
   // lanes spread over the pages, every page used at least once where lanes allow
-  function automatic Pass make_pass(bit [7:0] vmid, bit [31:0] pages [$], bit [15:0] lanes, int group);
+  function automatic Pass make_pass(bit [7:0] vmid, bit [31:0] pages [$], bit [LANES-1:0] lanes, int group);
     Pass p = new();
     int n = 0;
     p.vmid = vmid;
     p.lanes = lanes;
     p.group = group;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       if (lanes[i]) begin
         p.vpn[i] = (pages.size() == 0) ? 32'h0 :
                    (n < pages.size()) ? pages[n] : pages[rnd() % pages.size()];
@@ -389,7 +396,7 @@ module cheviot_tlb_tb;
       end
     end
     // shuffle the lane order of the valid lanes
-    for (int i = 15; i > 0; i--) begin
+    for (int i = LANES - 1; i > 0; i--) begin
       int j = int'(rnd() % 32'(i + 1));
       if (lanes[i] && lanes[j]) begin
         bit [31:0] t = p.vpn[i];
@@ -400,11 +407,11 @@ module cheviot_tlb_tb;
     return p;
   endfunction
 
-  function automatic bit [15:0] random_lanes();
+  function automatic bit [LANES-1:0] random_lanes();
     int r = urange(0, 99);
-    if (r < 60) return 16'hffff;
-    if (r < 65) return 16'h0000;
-    return 16'(rnd()) | 16'h0001;
+    if (r < 60) return ALL_LANES;
+    if (r < 65) return '0;
+    return LANES'(rnd()) | LANES'(1);
   endfunction
 
   function automatic bit [7:0] workload_vmid();
@@ -419,7 +426,7 @@ module cheviot_tlb_tb;
   function automatic Pass mixed_pass(int group, int cold_pct);
     bit [31:0] pages [$];
     int r = urange(0, 99);
-    int npages = (r < 40) ? 1 : (r < 80) ? urange(2, 4) : urange(5, 16);
+    int npages = (r < 40) ? 1 : (r < 80) ? urange(2, 4) : urange(5, LANES);
     bit [7:0] vmid = workload_vmid();
     for (int i = 0; i < npages; i++) begin
       if (chance(cold_pct)) pages.push_back(cold(urange(0, 3)));
@@ -462,7 +469,7 @@ module cheviot_tlb_tb;
 
   // SCOREBOARD
   function automatic void need_add(Pass p, int delta);
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       if (p.open[i]) begin
         bit [39:0] k = key_of(p.vpn[i], p.vmid);
         if (need.exists(k)) need[k] += delta;
@@ -476,7 +483,7 @@ module cheviot_tlb_tb;
     int n = p.vmid >> 5;
     p.taken = cyc;
     p.open = p.lanes;
-    for (int i = 0; i < 16; i++) p.lo[i] = ver_committed(p.vpn[i], p.vmid);
+    for (int i = 0; i < LANES; i++) p.lo[i] = ver_committed(p.vpn[i], p.vmid);
     p.en_val = en_commit[n][p.vmid[4:0]];
     p.en_amb = en_pend[n];
     p.en_cnt = en_issue_cnt[n];
@@ -486,7 +493,10 @@ module cheviot_tlb_tb;
     last_progress = cyc;
     if (trace) begin
       string s = "";
-      for (int i = 0; i < 16; i++) s = {s, $sformatf("%s%0d", i ? "," : "", p.lanes[i] ? longint'(p.vpn[i]) : -1)};
+      for (int i = 0; i < LANES; i++) begin
+        if (i > 0) s = {s, ","};
+        s = {s, $sformatf("%0d", p.lanes[i] ? longint'(p.vpn[i]) : -1)};
+      end
       $display("TRACE {\"t\":%0d,\"ev\":\"pass\",\"q\":%0d,\"tag\":%0d,\"vmid\":%0d,\"lanes\":[%s]}",
                cyc, q, p.tag, p.vmid, s);
     end
@@ -509,7 +519,7 @@ module cheviot_tlb_tb;
 
   function automatic void check_hit(int q);
     Pass p = null;
-    bit [15:0] mask = q_rsp_mask[q];
+    bit [LANES-1:0] mask = q_rsp_mask[q];
     bit amb, val;
     int lat;
     for (int i = 0; i < inflight[q].size(); i++) begin
@@ -529,11 +539,11 @@ module cheviot_tlb_tb;
       fail($sformatf("q%0d tag %0d hit response reports lanes %h not open (open %h, valid %h)",
                      q, p.tag, mask & ~p.open, p.open, p.lanes));
     enable_state(p, amb, val);
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       bit [27:0] ppn = q_rsp_ppn[q][28*i +: 28];
       bit flt = q_rsp_fault[q][i];
       if (mask[i]) begin
-        for (int j = 0; j < 16; j++)
+        for (int j = 0; j < LANES; j++)
           if (p.open[j] && !mask[j] && p.vpn[j] == p.vpn[i])
             fail($sformatf("q%0d tag %0d hit response has lane %0d but not lane %0d of the same page",
                            q, p.tag, i, j));
@@ -566,7 +576,10 @@ module cheviot_tlb_tb;
     end
     if (trace) begin
       string s = "";
-      for (int i = 0; i < 16; i++) s = {s, $sformatf("%s%0d", i ? "," : "", q_rsp_ppn[q][28*i +: 28])};
+      for (int i = 0; i < LANES; i++) begin
+        if (i > 0) s = {s, ","};
+        s = {s, $sformatf("%0d", q_rsp_ppn[q][28*i +: 28])};
+      end
       $display("TRACE {\"t\":%0d,\"ev\":\"hit\",\"q\":%0d,\"tag\":%0d,\"mask\":%0d,\"fault\":%0d,\"ppn\":[%s]}",
                cyc, q, q_rsp_tag[q], mask, q_rsp_fault[q], s);
     end
@@ -576,7 +589,7 @@ module cheviot_tlb_tb;
 
   function automatic void check_fill(int q);
     Pass p = tag_pass[q][q_fill_tag[q]];
-    bit [15:0] mask = q_fill_mask[q];
+    bit [LANES-1:0] mask = q_fill_mask[q];
     bit amb, val;
     int first = -1;
     if (trace)
@@ -594,8 +607,8 @@ module cheviot_tlb_tb;
     if ((mask & ~p.open) != 0)
       fail($sformatf("q%0d tag %0d fill response reports lanes %h not open (open %h, valid %h)",
                      q, p.tag, mask & ~p.open, p.open, p.lanes));
-    for (int i = 0; i < 16; i++) if (mask[i] && first < 0) first = i;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < LANES; i++) if (mask[i] && first < 0) first = i;
+    for (int i = 0; i < LANES; i++) begin
       if (mask[i] && p.vpn[i] != p.vpn[first])
         fail($sformatf("q%0d tag %0d fill response joins lanes %0d and %0d of different pages",
                        q, p.tag, first, i));
@@ -611,7 +624,7 @@ module cheviot_tlb_tb;
     if ((p.must_hit & mask) != 0)
       fail($sformatf("q%0d tag %0d lanes %h of warmed pages came by fill", q, p.tag, p.must_hit & mask));
     if (!p.hit_seen) fill_before_hit++;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       if (mask[i]) begin
         p.ppn[i] = q_fill_ppn[q];
         p.fault[i] = q_fill_fault[q];
@@ -691,14 +704,14 @@ module cheviot_tlb_tb;
     if (offer[q] != null) begin
       nx_req_valid[q] = 1'b1;
       nx_req_lanes[q] = offer[q].lanes;
-      for (int i = 0; i < 16; i++) nx_req_vpn[q][32*i +: 32] = offer[q].vpn[i];
+      for (int i = 0; i < LANES; i++) nx_req_vpn[q][32*i +: 32] = offer[q].vpn[i];
       nx_req_vmid[q] = offer[q].vmid;
       nx_req_tag[q] = offer[q].tag;
     end else begin
       bit [31:0] junk = rnd();
       nx_req_valid[q] = 1'b0;
-      nx_req_lanes[q] = junk[15:0];
-      nx_req_vpn[q] = {16{junk}};
+      nx_req_lanes[q] = junk[LANES-1:0];
+      nx_req_vpn[q] = {LANES{junk}};
       nx_req_vmid[q] = junk[23:16];
       nx_req_tag[q] = junk[29:24];
     end
@@ -936,11 +949,9 @@ module cheviot_tlb_tb;
     axi_edges++;
     if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
       fail("AXI handshake outputs unknown");
-    // The core is in reset three clk edges after rst_n falls (synchronizer and distribution
-    // register), and the ready register follows at the next AXI edge, so five cycles are allowed.
     if (rst_n !== 1'b1 && (axi_awready === 1'b1 || axi_wready === 1'b1)) begin
       if (reset_low > axi_write_grace_max) axi_write_grace_max = reset_low;
-      if (reset_low > 5)
+      if (reset_low > CORE_RESET_ENTRY)
         fail($sformatf("AXI write channel ready %0d cycles into a core reset", reset_low));
     end
 
@@ -1056,13 +1067,15 @@ module cheviot_tlb_tb;
   endfunction
 
   // CHECKS WHILE THE CORE IS IN RESET
+  // The sample taken reset_low edges after rst_n fell shows the state of the cycle before, so a
+  // core that is in reset from CORE_RESET_ENTRY cycles after the fall is quiet once reset_low exceeds it.
   function automatic void core_reset_checks();
     if (!armed) return;
     if (q_req_ready !== 4'h0 || q_rsp_valid !== 4'h0 || q_fill_valid !== 4'h0 ||
         l2_req_valid !== 1'b0 || l2_rsp_ready !== 1'b0) begin
-      if (reset_loud == 0)
-        fail($sformatf("quadrant ready %b, hit valid %b, fill valid %b, l2_req_valid %b, l2_rsp_ready %b while rst_n is low",
-                       q_req_ready, q_rsp_valid, q_fill_valid, l2_req_valid, l2_rsp_ready));
+      if (reset_low > CORE_RESET_ENTRY && reset_loud <= CORE_RESET_ENTRY)
+        fail($sformatf("quadrant ready %b, hit valid %b, fill valid %b, l2_req_valid %b, l2_rsp_ready %b %0d cycles after rst_n fell",
+                       q_req_ready, q_rsp_valid, q_fill_valid, l2_req_valid, l2_rsp_ready, reset_low));
       reset_loud = reset_low;
       if (reset_loud > reset_loud_max) reset_loud_max = reset_loud;
     end
@@ -1096,6 +1109,11 @@ module cheviot_tlb_tb;
     end else begin
       if (core_reset_seen && reset_loud > 0)
         $display("NOTE core reset of %0d cycles: outputs active for its first %0d", reset_low, reset_loud);
+      if (core_reset_seen) reset_rise_at = cyc;
+      if (reset_rise_at >= 0 && q_req_ready !== 4'h0) begin
+        if (cyc - reset_rise_at > reset_release_max) reset_release_max = int'(cyc - reset_rise_at);
+        reset_rise_at = -1;
+      end
       core_reset_seen = 1'b0;
       reset_low = 0;
       reset_loud = 0;
@@ -1323,7 +1341,7 @@ module cheviot_tlb_tb;
     rst_n = 1'b1;
   endtask
 
-  // all pages of the given banks, sets and tags, in passes of sixteen
+  // all pages of the given banks, sets and tags, one page a lane
   task automatic warm(int q, bit [7:0] vmid, int banks, int sets, int tags, int first_set = 0);
     bit [31:0] pages [$];
     Pass ps [$];
@@ -1331,15 +1349,15 @@ module cheviot_tlb_tb;
       for (int s = first_set; s < first_set + sets; s++)
         for (int b = 0; b < banks; b++) begin
           pages.push_back(page(b, s, t));
-          if (pages.size() == 16) begin
-            Pass p = make_pass(vmid, pages, 16'hffff, 0);
+          if (pages.size() == LANES) begin
+            Pass p = make_pass(vmid, pages, ALL_LANES, 0);
             send(q, p);
             ps.push_back(p);
             pages.delete();
           end
         end
     if (pages.size() > 0) begin
-      Pass p = make_pass(vmid, pages, 16'hffff, 0);
+      Pass p = make_pass(vmid, pages, ALL_LANES, 0);
       send(q, p);
       ps.push_back(p);
     end
@@ -1405,7 +1423,7 @@ module cheviot_tlb_tb;
             for (int b = 0; b < 4; b++) pages.push_back(page(b, urange(0, 31), 0));
           end
           if (pages.size() > 0) begin
-            Pass p = make_pass(8'd1, pages, chance(80) ? 16'hffff : (16'(rnd()) | 16'h1), 1);
+            Pass p = make_pass(8'd1, pages, chance(80) ? ALL_LANES : (LANES'(rnd()) | LANES'(1)), 1);
             p.must_hit = p.lanes;
             p.not_before = start;
             send(q, p);
@@ -1419,6 +1437,9 @@ module cheviot_tlb_tb;
     $display("FIGURE conflict_free_accept_pct %0d", grp_offered[1] ? 100 * grp_taken[1] / grp_offered[1] : 0);
     if (grp_passes[1] == 0) fail("all-hit phase measured no pass");
     if (grp_lat_max[1] > HIT_LIMIT) fail($sformatf("all-hit latency %0d cycles, limit %0d", grp_lat_max[1], HIT_LIMIT));
+    if (grp_lat_min[1] != HIT_LATENCY || grp_lat_max[1] != HIT_LATENCY)
+      fail($sformatf("conflict-free all-hit latency %0d to %0d cycles, expected %0d",
+                     grp_lat_min[1], grp_lat_max[1], HIT_LATENCY));
     if (grp_taken[1] != grp_offered[1])
       fail($sformatf("all-hit phase: %0d of %0d offered cycles taken", grp_taken[1], grp_offered[1]));
 
@@ -1438,7 +1459,7 @@ module cheviot_tlb_tb;
   endtask
 
   task automatic test_conflicts();
-    int hold_sizes [6] = '{1, 2, 3, 4, 7, 16};
+    int hold_sizes [6] = '{1, 2, 3, 4, 7, LANES};
     int base;
     int extra_max = 0;
     int gap_max = 0;
@@ -1451,7 +1472,7 @@ module cheviot_tlb_tb;
       bit [31:0] pages [$];
       Pass p;
       pages.push_back(page(k % 4, k, 0));
-      p = make_pass(8'd1, pages, 16'hffff, 2);
+      p = make_pass(8'd1, pages, ALL_LANES, 2);
       p.not_before = cyc + 2 + 30 * k;
       p.must_hit = p.lanes;
       send(k % 4, p);
@@ -1460,6 +1481,7 @@ module cheviot_tlb_tb;
     base = grp_lat_min[2];
     if (grp_lat_max[2] != grp_lat_min[2])
       fail($sformatf("uncontended hit latency varies from %0d to %0d", grp_lat_min[2], grp_lat_max[2]));
+    if (base != HIT_LATENCY) fail($sformatf("uncontended hit latency %0d cycles, expected %0d", base, HIT_LATENCY));
     $display("FIGURE hit_latency_base_cycles %0d", base);
 
     // k pages in one bank hold the quadrant for k cycles
@@ -1473,7 +1495,7 @@ module cheviot_tlb_tb;
         int b = (n + m) % 4;
         for (int j = 0; j < k; j++) pages.push_back(page(b, (j * 2 + n) % 32, 0));
         if (k == 3 && n % 2) pages.push_back(page((b + 1) % 4, n % 32, 0));   // a second bank does not add
-        p = make_pass(8'd1, pages, 16'hffff, 0);
+        p = make_pass(8'd1, pages, ALL_LANES, 0);
         p.not_before = start;
         p.must_hit = p.lanes;
         send(1, p);
@@ -1495,7 +1517,7 @@ module cheviot_tlb_tb;
         pages.push_back(page(n % 4, n % 32, 0));
         if (n % 3 == 0) pages.push_back(page((n + 1) % 4, (n + 5) % 32, 0));
         for (int q = 0; q < 4; q++) begin
-          Pass p = make_pass(8'd1, pages, 16'hffff, 3);
+          Pass p = make_pass(8'd1, pages, ALL_LANES, 3);
           p.not_before = start;
           p.must_hit = p.lanes;
           send(q, p);
@@ -1522,7 +1544,7 @@ module cheviot_tlb_tb;
           bit [31:0] pages [$];
           Pass p;
           pages.push_back(page(b, (8 * q + 2 * n + rep) % 32, 0));
-          p = make_pass(8'd1, pages, 16'hffff, 0);
+          p = make_pass(8'd1, pages, ALL_LANES, 0);
           p.not_before = start + lag;
           p.must_hit = p.lanes;
           send(qq, p);
@@ -1549,7 +1571,7 @@ module cheviot_tlb_tb;
           bit [31:0] pages [$];
           Pass p;
           pages.push_back(page(2, (q * 8 + n) % 32, 0));
-          p = make_pass(8'd1, pages, 16'hffff, 0);
+          p = make_pass(8'd1, pages, ALL_LANES, 0);
           p.not_before = start;
           send(q, p);
           ps[q].push_back(p);
@@ -1577,7 +1599,7 @@ module cheviot_tlb_tb;
       longint start = cyc + 3;
       pg.push_back(fresh(rep % 4));
       for (int q = 0; q < 4; q++) begin
-        Pass p = make_pass(8'd2, pg, random_lanes() | 16'h1, 0);
+        Pass p = make_pass(8'd2, pg, random_lanes() | LANES'(1), 0);
         p.not_before = start + ((rep < 6) ? 0 : urange(0, 40));
         send(q, p);
       end
@@ -1586,29 +1608,35 @@ module cheviot_tlb_tb;
         fail($sformatf("page %h missed by four quadrants gave %0d L2 requests", pg[0], l2_key_reqs[key_of(pg[0], 8'd2)]));
     end
 
-    // a 32-lane warp in two passes on one missing page
+    // a 32-lane warp split into passes of LANES on one missing page
     for (int rep = 0; rep < 6; rep++) begin
       bit [31:0] pg [$];
-      Pass a, b;
-      Pass pair [$];
+      Pass warp [$];
       pg.push_back(fresh(rep % 4));
-      a = make_pass(8'd2, pg, 16'hffff, 0);
-      b = make_pass(8'd2, pg, 16'hffff, 0);
-      a.not_before = cyc + 3;
-      b.not_before = cyc + 3 + rep;
-      send(2, a);
-      send(2, b);
-      pair.delete();
-      pair.push_back(a);
-      pair.push_back(b);
-      wait_passes(pair, "warp split");
+      for (int first_lane = 0; first_lane < 32; first_lane += LANES) begin
+        int width = (32 - first_lane < LANES) ? 32 - first_lane : LANES;
+        Pass p = make_pass(8'd2, pg, ALL_LANES >> (LANES - width), 0);
+        p.not_before = cyc + 3 + rep * warp.size();
+        send(2, p);
+        warp.push_back(p);
+      end
+      wait_passes(warp, "warp split");
       if (l2_key_reqs[key_of(pg[0], 8'd2)] != 1)
         fail($sformatf("split warp on page %h gave %0d L2 requests", pg[0], l2_key_reqs[key_of(pg[0], 8'd2)]));
-      if (a.ppn[0] != b.ppn[0] || a.fault[0] != b.fault[0])
-        fail("split warp: the two passes got different translations");
-      if (a.fill_at[0] >= 0 && b.fill_at[0] >= 0 && b.fill_at[0] <= a.fill_at[0])
-        fail($sformatf("split warp: second pass filled in cycle %0d, first in %0d", b.fill_at[0], a.fill_at[0]));
+      // Only the pass that waits for the L2 request is ordered against the others. Passes that
+      // wait behind it may be filled in any order, which is counted but not failed.
+      for (int n = 1; n < warp.size(); n++) begin
+        if (warp[n].ppn[0] != warp[0].ppn[0] || warp[n].fault[0] != warp[0].fault[0])
+          fail($sformatf("split warp: pass %0d of %0d got another translation than the first", n, warp.size()));
+        if (warp[0].fill_at[0] >= 0 && warp[n].fill_at[0] >= 0 && warp[n].fill_at[0] <= warp[0].fill_at[0])
+          fail($sformatf("split warp: pass %0d filled in cycle %0d, the first pass in %0d",
+                         n, warp[n].fill_at[0], warp[0].fill_at[0]));
+        if (n > 1 && warp[n-1].fill_at[0] >= 0 && warp[n].fill_at[0] >= 0 && warp[n].fill_at[0] < warp[n-1].fill_at[0])
+          warp_fills_reordered++;
+      end
     end
+
+    $display("FIGURE split_warp_fills_reordered %0d", warp_fills_reordered);
 
     // a pass missing in four banks in one cycle
     group_reset(4);
@@ -1617,9 +1645,9 @@ module cheviot_tlb_tb;
       Pass p;
       for (int b = 0; b < 4; b++) pg.push_back(fresh(b));
       if (rep % 2) pg.push_back(page(rep % 4, rep, 0));
-      p = make_pass(8'd1, pg, 16'hffff, 4);
+      p = make_pass(8'd1, pg, ALL_LANES, 4);
       if (rep % 2)
-        for (int i = 0; i < 16; i++) if (p.vpn[i] == pg[4]) p.must_hit[i] = 1'b1;
+        for (int i = 0; i < LANES; i++) if (p.vpn[i] == pg[4]) p.must_hit[i] = 1'b1;
       p.not_before = cyc + 3;
       send(3, p);
       wait_one(p, "four-bank miss");
@@ -1637,7 +1665,7 @@ module cheviot_tlb_tb;
         Pass p;
         for (int b = 0; b < 4; b++) pg.push_back(fresh(b));
         if (n % 3 == 0) pg.push_back(page(n % 4, n, 0));
-        p = make_pass(8'd2, pg, 16'hffff, 0);
+        p = make_pass(8'd2, pg, ALL_LANES, 0);
         send(n % 2, p);
         ps.push_back(p);
       end
@@ -1645,7 +1673,7 @@ module cheviot_tlb_tb;
         bit [31:0] pg [$];
         Pass p;
         pg.push_back(page(n % 4, n, 0));
-        p = make_pass(8'd1, pg, 16'hffff, 0);
+        p = make_pass(8'd1, pg, ALL_LANES, 0);
         p.must_hit = p.lanes;
         send(2, p);
         ps.push_back(p);
@@ -1670,7 +1698,7 @@ module cheviot_tlb_tb;
         bit [31:0] pg [$];
         Pass p;
         for (int b = 0; b < 4; b++) pg.push_back(fresh(b));
-        p = make_pass(8'd2, pg, 16'hffff, 0);
+        p = make_pass(8'd2, pg, ALL_LANES, 0);
         send(0, p);
         ps.push_back(p);
       end
@@ -1684,7 +1712,7 @@ module cheviot_tlb_tb;
         if (gen[1].size() < 4) begin
           bit [31:0] pg [$];
           pg.push_back(fresh(n % 4));
-          send(1, make_pass(8'd2, pg, 16'hffff, 0));
+          send(1, make_pass(8'd2, pg, ALL_LANES, 0));
         end
         tick();
       end
@@ -1733,7 +1761,7 @@ module cheviot_tlb_tb;
         Pass p;
         pg.push_back(page(b, set, 0));
         pg.push_back(page(b, set + 1, 0));
-        p = make_pass(vmid, pg, 16'hffff, 0);
+        p = make_pass(vmid, pg, ALL_LANES, 0);
         send(b, p);
         ps.push_back(p);
       end
@@ -1766,12 +1794,12 @@ module cheviot_tlb_tb;
       l2_lat_min = (rep < 8) ? 60 : 20;
       l2_lat_max = (rep < 8) ? 100 : 20;
       pg.push_back(fresh(rep % 4));
-      first = make_pass(8'd2, pg, 16'hffff, 0);
+      first = make_pass(8'd2, pg, ALL_LANES, 0);
       send(rep % 4, first);
       tick((rep < 8) ? urange(0, 60) : 10 + 6 * (rep - 8));
       op = start_inv((rep % 3 == 0) ? 2 : 3, 8'd2, pg[0]);
       wait_op(op, "racing invalidation");
-      later = make_pass(8'd2, pg, 16'hffff, 0);
+      later = make_pass(8'd2, pg, ALL_LANES, 0);
       send((rep + 1) % 4, later);
       wait_one(first, "racing invalidation");
       wait_one(later, "racing invalidation");
@@ -1921,7 +1949,7 @@ module cheviot_tlb_tb;
         bit [31:0] pg [$];
         Pass p;
         pg.push_back(page(n % 4, n, 0));
-        p = make_pass(8'd1, pg, 16'hffff, 0);
+        p = make_pass(8'd1, pg, ALL_LANES, 0);
         p.must_hit = p.lanes;
         send(n % 4, p);
         ps.push_back(p);
@@ -1936,7 +1964,7 @@ module cheviot_tlb_tb;
         bit [31:0] pg [$];
         Pass p;
         pg.push_back(page(n % 4, n, 0));
-        p = make_pass(8'd1, pg, 16'hffff, 0);
+        p = make_pass(8'd1, pg, ALL_LANES, 0);
         p.must_hit = p.lanes;
         send(n % 4, p);
         ps.push_back(p);
@@ -1960,7 +1988,7 @@ module cheviot_tlb_tb;
         for (int n = 0; n < 8; n++) begin
           bit [31:0] pg [$];
           for (int b = 0; b < 4; b++) pg.push_back(fresh(b));
-          send(n % 4, make_pass(8'd2, pg, 16'hffff, 0));
+          send(n % 4, make_pass(8'd2, pg, ALL_LANES, 0));
         end
         tick(120);
         if (l2_outstanding == 0) fail("no L2 request outstanding before the reset");
@@ -1997,7 +2025,7 @@ module cheviot_tlb_tb;
     for (int n = 0; n < 200; n++) begin
       for (int q = 0; q < 4; q++)
         if (gen[q].size() < 3) begin
-          Pass p = (n % 3 == 0) ? make_pass(8'(urange(1, 2)), none, 16'h0, 0) : mixed_pass(0, 20);
+          Pass p = (n % 3 == 0) ? make_pass(8'(urange(1, 2)), none, '0, 0) : mixed_pass(0, 20);
           send(q, p);
         end
       tick();
@@ -2016,8 +2044,8 @@ module cheviot_tlb_tb;
       int b = rep % 4;
       fresh_count++;
       pg.push_back({23'h0, 7'(64 + fresh_count % 64), 2'(b)});
-      for (int s = 0; s < 15; s++) pg.push_back(page(b, s, 1));
-      p = make_pass(8'd1, pg, 16'hffff, 0);
+      for (int s = 0; s < LANES - 1; s++) pg.push_back(page(b, s, 1));
+      p = make_pass(8'd1, pg, ALL_LANES, 0);
       send(rep % 4, p);
       wait_one(p, "fill before hit");
     end
