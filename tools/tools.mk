@@ -9,10 +9,12 @@ define run_synth
 endef
 
 # LAYOUT, laypnr with OpenROAD's commands
-# $1 result folder, $2 stage script, $3 environment
+# $1 result folder, $2 stage script, $3 environment, $4 optional wall-time
+# limit in seconds. Past the limit the run is stopped and the stage fails.
 define run_layout
 	@mkdir -p $1
 	@echo "$(notdir $(basename $2)) in $1"
 	@env $3 HOOKS=tools/hooks /usr/bin/time -f '%e s, %M KB' -o $1/runtime.txt \
-	  laypnr -threads $(THREADS) -no_splash -exit $2 > $1/log.txt 2>&1 || (tail -30 $1/log.txt; exit 1)
+	  $(if $4,timeout --kill-after=60 $4) laypnr -threads $(THREADS) -no_splash -exit $2 > $1/log.txt 2>&1 \
+	  || (status=$$?; tail -30 $1/log.txt; [ $$status -ne 124 ] || echo "$1: stopped after $4 s"; exit 1)
 endef
