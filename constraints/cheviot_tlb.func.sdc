@@ -57,7 +57,7 @@ set_output_delay {*}$outside_axi -max 700 $axi_outputs
 set_output_delay {*}$outside_axi -min 0 $axi_outputs
 
 # PHASE, RESET AND SCAN
-set control_inputs [get_ports {aclk_phase rst_n scan_en scan_in*}]
+set control_inputs [get_ports {aclk_phase scan_en scan_in*}]
 set_input_delay {*}$outside -max 250 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 280 [get_ports scan_out*]
@@ -65,6 +65,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # rst_n is asynchronous and enters the two-flop synchronizer
 # u_core_reset_sync. Only its delay to the first stage is bounded, to one
-# clk period, and its hold check is dropped.
+# clk period, and its hold check is dropped. Its input delay counts from the
+# clock edge at the port, because the bound ignores clock latency. Counted
+# from the registers' mean arrival, the whole tree's latency (about 600 ps
+# at SS) fell on the launch side alone.
+set_input_delay -clock clk -max 250 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -38,6 +38,18 @@ set track_step 0.192
 set track_rest 0.024
 if {[info exists utilization]} {
   set core [expr {($cell_area + $macro_area) * 100.0 / $utilization}]
+  if {[info exists top_die_ratio]} {
+    # Two coalescers stacked with a channel between them are as tall as the
+    # top's die, and two coalescers, two channels and tlb_banks as wide, so
+    # the core width w solves h = ratio * w + k with h * w = core, where
+    # k = 2 (ratio - 1) margin + (ratio - 1/2) channel + ratio / 2 tlb_banks
+    # width - half a track step.
+    set k [expr {2 * ($top_die_ratio - 1) * $core_margin + ($top_die_ratio - 0.5) * $top_channel
+                 + $top_die_ratio / 2 * $partner_width - $track_step / 2}]
+    set width [expr {(-$k + sqrt($k * $k + 4 * $top_die_ratio * $core)) / (2 * $top_die_ratio)}]
+    set aspect [expr {$core / $width / $width}]
+    puts [format "aspect %.3f, from the top's die ratio" $aspect]
+  }
   set core_width [expr {sqrt($core / $aspect)}]
   if {[info exists min_core_width]} {
     set core_width [expr {max($core_width, $min_core_width)}]

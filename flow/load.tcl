@@ -9,8 +9,21 @@ if {[info exists ::env(INPUT_DB)]} {
     read_lef $lef
   }
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# LIBRARIES
+# From the clock tree on, setup and hold are repaired at SS and FF together.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 if {![info exists ::env(INPUT_DB)]} {
   read_verilog $::env(NETLIST)

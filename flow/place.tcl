@@ -1,17 +1,20 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/pins.tcl
 set out $::env(OUT_DIR)
 
 # PORT BUFFERS
-# At the top, ports wired straight to a partition pin keep no buffer, since
-# the partition's own port buffer sits behind that pin and the partition
-# fills the die edge there.
+# At the top, a quadrant port lies on the coalescer pin that it feeds, on the
+# same layer at the die edge, so its net cannot reach a buffer. Those ports
+# keep no buffer here, and the coalescer's own port buffer sits behind the
+# pin. Every other port keeps its buffer.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-set straight {}
+set abutted {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [llength [$bterm getBPins]] == 0} {
     continue
   }
+  set port_box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
   foreach iterm [$net getITerms] {
     set buffer [$iterm getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} {
@@ -19,24 +22,78 @@ foreach bterm [$block getBTerms] {
     }
     foreach other [$buffer getITerms] {
       set far [$other getNet]
-      if {$far eq "NULL" || $far eq $net || [$other isInputSignal]} {
+      if {$far eq "NULL" || $far eq $net || [$other isInputSignal] == [$iterm isInputSignal]} {
         continue
       }
       foreach sink [$far getITerms] {
-        if {[[[$sink getInst] getMaster] isBlock] && ![string match fake* [[[$sink getInst] getMaster] getName]]} {
-          lappend straight $buffer
-          break
+        set master [[$sink getInst] getMaster]
+        if {![$master isBlock] || [string match fake* [$master getName]]} {
+          continue
+        }
+        set pin_box [$sink getBBox]
+        if {[$pin_box xMin] <= [$port_box xMax] && [$pin_box xMax] >= [$port_box xMin] &&
+            [$pin_box yMin] <= [$port_box yMax] && [$pin_box yMax] >= [$port_box yMin]} {
+          lappend abutted [$buffer getName]
         }
       }
     }
   }
 }
-if {[llength $straight]} {
-  remove_buffers [lsort -unique $straight]
+set abutted [lsort -unique $abutted]
+puts "[llength $abutted] port buffers dropped at ports that abut a partition pin"
+if {[llength $abutted]} {
+  remove_buffers {*}$abutted
 }
+
+# The same nets stay untouched by every later repair. A hold buffer on one
+# went into the band, and its wire had to cross the coalescer, where only M7
+# is free.
+set untouched 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set port_box [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set pin_box [$iterm getBBox]
+    if {[$master isBlock] && ![string match fake* [$master getName]] &&
+        [$pin_box xMin] <= [$port_box xMax] && [$pin_box xMax] >= [$port_box xMin] &&
+        [$pin_box yMin] <= [$port_box yMax] && [$pin_box yMax] >= [$port_box yMin]} {
+      $net setDoNotTouch 1
+      incr untouched
+      break
+    }
+  }
+}
+puts "$untouched port nets abut a partition pin and are kept from repair"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# LOAD-RETURN OUTPUT BUFFERS
+# The ldret_out pins lie on M7 at the south edge over tlb_banks, where no
+# layer runs across. Each port buffer is therefore moved just north of
+# tlb_banks above its own pin, so that its wire runs straight down the bus
+# tracks. Left to the placer, the buffers sat beside tlb_banks and 20 wires
+# had no way to their pins.
+if {[info exists bus_window]} {
+  set tlb_box [[$block findInst u_tlb] getBBox]
+  set bus_y [expr {[$tlb_box yMax] + round(($macro_halo + 1) * $dbu)}]
+  foreach name [ports_matching ldret_out*] {
+    set bterm [$block findBTerm $name]
+    set pin_box [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+        $buffer setLocation $x $bus_y
+      }
+    }
+  }
+  detailed_placement
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -23,13 +23,13 @@ reason = "scan chains are stitched after the first placement"
 [[macro]]
 name = "coalescer"
 lef = "build/coalescer/views/coalescer.lef"
-lib = { slow = "build/coalescer/views/coalescer.lib" }
+lib = { slow = "build/coalescer/views/coalescer.lib", typical = "build/coalescer/views/coalescer_typical.lib", fast = "build/coalescer/views/coalescer_fast.lib" }
 gds = "build/coalescer/final/coalescer.gds"
 
 [[macro]]
 name = "tlb_banks"
 lef = "build/tlb_banks/views/tlb_banks.lef"
-lib = { slow = "build/tlb_banks/views/tlb_banks.lib" }
+lib = { slow = "build/tlb_banks/views/tlb_banks.lib", typical = "build/tlb_banks/views/tlb_banks_typical.lib", fast = "build/tlb_banks/views/tlb_banks_fast.lib" }
 gds = "build/tlb_banks/final/tlb_banks.gds"
 
 [[macro]]

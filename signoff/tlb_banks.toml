@@ -23,3 +23,29 @@ reason = "scan chains are stitched after the first placement"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+
+# PORT BUDGETS, the partition's own (Partition budgets in the specification)
+
+[[timing.port]]
+name = ["op_*", "inv_all", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.31]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -26,3 +26,15 @@ set sync_first_stages {u_core_reset_sync.first_stage* u_axi_reset_sync.first_sta
 
 # PLACEMENT
 set place_density 0.50
+
+# CLOCK TREE
+set root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set max_skew 25
+set root_in_band 1
+set memory_clock_pins {rclk wclk}
+set hold_margin 10
+
+# ROUTING
+set layer_adjustment 0.25     ;# global route capacity held back on M2 and up
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

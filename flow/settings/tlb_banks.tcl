@@ -26,3 +26,18 @@ set sync_first_stages {}
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# Both partitions are built to one insertion delay at SS, which the top's tree
+# balances against.
+set root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set max_skew 25
+set insertion_delay 280       ;# ps at SS, the coalescer's own tree with LVT buffers
+set delay_buffer BUFx4_ASAP7_75t_R
+set memory_clock_pins {clk}
+set hold_margin 10
+
+# ROUTING
+set layer_adjustment 0.25     ;# global route capacity held back on M2 and up
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

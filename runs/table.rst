@@ -1,0 +1,122 @@
+Runs
+====
+
+Setup figures are at SS and hold is the worse of SS and FF, in ps, from the
+flow's own reports (estimated wires up to the tree, extracted after routing).
+Overflow gives the gcell edges over the adjusted capacity, and whether the
+global router stopped on real overflow. Area is the standard-cell area from
+the stage's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+   * - partition-clock-tree
+     - coalescer (LANES 16, RVT tree)
+     - cts
+     - -7.7
+     - -18.0
+     - 6.7
+     -
+     -
+     -
+     - uncommitted, 2026-12-22 20:55
+   * - partition-clock-tree
+     - tlb_banks (RVT tree)
+     - cts
+     - -1.9
+     - -5.2
+     - 10.2
+     -
+     -
+     -
+     - uncommitted, 2026-12-22 20:55
+   * - partition-route
+     - coalescer (LANES 16)
+     - final
+     - 4.5
+     - 0.0
+     - 6.9
+     - 189 edges, none real
+     - 0
+     - 
+     - uncommitted, 2026-12-22 21:19
+   * - partition-route
+     - tlb_banks (target 360 ps)
+     - final
+     - -23.9
+     - -404.4
+     - 9.9
+     - 44 edges, none real
+     - 0
+     - 9,744
+     - uncommitted, 2026-12-22 21:16
+   * - top-first-route
+     - cheviot_tlb (LANES 16)
+     - global route, failed
+     - -327.6
+     - -186,948.5
+     - 2.0
+     - 20 edges, GRT-0116
+     -
+     - 115,093
+     - uncommitted, 2026-12-22 21:18
+   * - top-first-route
+     - cheviot_tlb (LANES 16)
+     - global route, failed
+     - -118.9
+     - -190,060.1
+     - 3.5
+     - 14 edges, GRT-0116
+     -
+     - 115,093
+     - uncommitted, 2026-12-22 21:33
+   * - top-quadrant-hold
+     - cheviot_tlb (LANES 8)
+     - global route, failed
+     - -119.9
+     - -64,284.0
+     - 3.7
+     - 9% of the die, GRT-0116
+     -
+     - 71,902
+     - uncommitted, 2026-12-22 21:59
+   * - top-quadrant-hold
+     - cheviot_tlb (LANES 8)
+     - global route, failed
+     - -119.9
+     - -64,284.0
+     - 3.7
+     - 15 edges, GRT-0116
+     -
+     - 71,902
+     - uncommitted, 2026-12-22 22:06
+   * - top-quadrant-hold
+     - coalescer (LANES 8, target 280 ps)
+     - final
+     - 9.7
+     - 0.0
+     - 8.8
+     - 42 edges, none real
+     - 0
+     - 8,418
+     - uncommitted, 2026-12-22 22:12
+   * - top-quadrant-hold
+     - tlb_banks (target 280 ps)
+     - final
+     - -19.1
+     - -156.7
+     - 11.6
+     - 49 edges, none real
+     - 0
+     - 9,727
+     - uncommitted, 2026-12-22 22:11
