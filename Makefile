@@ -5,12 +5,12 @@ LEVELS := coalescer tlb_banks cheviot_tlb
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all ci check lock bench early model model-faults reference signoff
+.PHONY: all ci check lock bench early model model-faults reference signoff ci-flow flow-check
 
 all: flow
 
 # CHECKS RUN IN CI
-ci: lock reference bench flow early check
+ci: lock reference bench ci-flow early check flow-check
 
 lock:
 	signoff lock
@@ -32,6 +32,19 @@ early-%: build/%/place/placed.def
 check: place
 	python3 scripts/check_floorplan.py
 	$(MAKE) check-floorplan-test
+
+# Partitions run through routing. The top runs through its clock tree until it
+# first routes, as signoff/pending says.
+ci-flow: final-coalescer final-tlb_banks cts-cheviot_tlb
+
+flow-check: ci-flow
+	python3 scripts/check_flow.py --level coalescer --stage route
+	python3 scripts/check_flow.py --level tlb_banks --stage route
+	python3 scripts/check_flow.py --level cheviot_tlb --stage cts
+	@if python3 scripts/check_flow.py --level coalescer --stage route --build tests/cases/check_flow_bad \
+	    --pending tests/cases/check_flow_bad/pending > /dev/null; then \
+	  echo "check_flow.py passed a bad layout"; exit 1; \
+	fi
 
 # PROTOCOL MODELS, outside CI
 model:

@@ -39,3 +39,7 @@ model = ["models/fakeregfile_32x46.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the latch-based clock gate; as Yosys reads it, the gated clock races the registers that feed the AXI domain in simulation"

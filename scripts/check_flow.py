@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Holds a level's last layout stage to its timing, routing and DRC results.
+
+Negative slack, router violations or unrouted nets fail unless signoff/pending
+lists the level's item. A level that does not route yet is checked at its
+clock tree, and needs a pending routing row.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, level, check):
+    prefix = f"{level}:{check}"
+    return any(key == prefix or key.startswith(prefix + ":") for key in keys)
+
+
+def read_timing(path):
+    # corner  setup_wns  setup_tns  hold_wns  hold_tns  latency
+    rows = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].split()[:3] == ["corner", "setup_wns", "setup_tns"]:
+        raise ValueError(f"{path}: unexpected header")
+    for line in lines[1:]:
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 6:
+            raise ValueError(f"{path}: unparsed line: {line}")
+        rows[fields[0]] = {
+            "setup": float(fields[1]),
+            "hold": float(fields[3]),
+        }
+    if set(rows) != {"slow", "fast"}:
+        raise ValueError(f"{path}: corners {sorted(rows)}, expected slow and fast")
+    return rows
+
+
+def count_violations(path):
+    text = Path(path).read_text()
+    return len(re.findall(r"^\s*violation type", text, re.MULTILINE))
+
+
+def unrouted_nets(def_path):
+    # A net with two or more connections and no ROUTED wiring is unrouted.
+    unrouted = []
+    in_nets = False
+    name = None
+    pins = 0
+    routed = False
+    with open(def_path) as handle:
+        for line in handle:
+            if not in_nets:
+                if line.startswith("NETS "):
+                    in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped.split()[1]
+                pins = 0
+                routed = False
+            pins += stripped.count("( ")
+            if "ROUTED" in stripped:
+                routed = True
+            if stripped.endswith(";") and name is not None:
+                if pins >= 2 and not routed:
+                    unrouted.append(name)
+                name = None
+    if not in_nets:
+        raise ValueError(f"{def_path}: no NETS section")
+    return unrouted
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", choices=["cts", "route"], required=True)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    keys = pending_keys(args.pending)
+    folder = Path(args.build) / args.level / args.stage
+    failures = []
+
+    timing = read_timing(folder / "timing.txt")
+    for corner, figures in timing.items():
+        for kind in ("setup", "hold"):
+            slack = figures[kind]
+            if slack < 0:
+                if listed(keys, args.level, "slack"):
+                    print(f"pending {args.level} {kind} {corner}: {slack:.1f} ps")
+                else:
+                    failures.append(f"{kind} slack at {corner} is {slack:.1f} ps")
+
+    if args.stage == "route":
+        violations = count_violations(folder / "drc.rpt")
+        if violations and not listed(keys, args.level, "routing"):
+            failures.append(f"{violations} router violations")
+        unrouted = unrouted_nets(folder / "final.def")
+        if unrouted and not listed(keys, args.level, "routing"):
+            failures.append(f"{len(unrouted)} unrouted nets, first {unrouted[0]}")
+    elif not listed(keys, args.level, "routing"):
+        failures.append("the level stops before routing and signoff/pending has no routing row")
+
+    for failure in failures:
+        print(f"FAIL {args.level}: {failure}")
+    if failures:
+        return 1
+    print(f"PASS {args.level} at {args.stage}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError) as error:
+        print(f"FAIL: {error}")
+        sys.exit(1)
