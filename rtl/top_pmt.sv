@@ -115,8 +115,52 @@ module top_pmt #(
     return 32'd1 << index;
   endfunction
 
-  function automatic logic [31:0] lowest(input logic [31:0] bits);
-    return bits & (~bits + 32'd1);
+  // Bits below each position, by a prefix tree rather than a carry chain.
+  function automatic logic [31:0] below(input logic [31:0] bits);
+    logic [31:0] seen;
+    seen = bits << 1;
+    for (int step = 1; step < 32; step *= 2)
+      seen |= seen << step;
+    return seen;
+  endfunction
+
+  function automatic logic [31:0] above(input logic [31:0] bits);
+    logic [31:0] seen;
+    seen = bits >> 1;
+    for (int step = 1; step < 32; step *= 2)
+      seen |= seen >> step;
+    return seen;
+  endfunction
+
+  // Index of the lowest set bit, 0 for none.
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic [31:0] any;
+    logic [4:0]  index [32];
+    any = bits;
+    for (int e = 0; e < 32; e++)
+      index[e] = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int e = 0; e < (16 >> level); e++) begin
+        index[e] = any[2*e] ? index[2*e] : index[2*e + 1] | (5'(any[2*e + 1]) << level);
+        any[e] = any[2*e] | any[2*e + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
+  // More than one bit set.
+  function automatic logic several(input logic [31:0] bits);
+    logic [31:0] any;
+    logic [31:0] many;
+    any = bits;
+    many = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int e = 0; e < (16 >> level); e++) begin
+        many[e] = many[2*e] | many[2*e + 1] | (any[2*e] & any[2*e + 1]);
+        any[e] = any[2*e] | any[2*e + 1];
+      end
+    end
+    return many[0];
   endfunction
 
   // ENTRIES
@@ -126,6 +170,7 @@ module top_pmt #(
   logic [1:0]  entry_bank [32];          // vpn[1:0]
   logic [7:0]  entry_vmid [32];
   logic [31:0] waiter [4];               // waiter valid of quadrant q, by entry
+  logic [31:0] waiter_held [4];
 
   logic [31:0] is_free;
   logic [31:0] is_reserved;
@@ -133,12 +178,20 @@ module top_pmt #(
   logic [31:0] is_fill;
   logic [31:0] is_window;
 
+  // The two late changes of T19, an allocation and a freed reservation, are
+  // kept in registers for a cycle and laid over the state flops, which take
+  // them one edge later.
+  logic [2:0]  state_now [32];
+  logic [31:0] allocated_last;
+  logic [31:0] freed_last;
+
   for (genvar e = 0; e < 32; e++) begin : g_decode
-    assign is_free[e] = state[e] == FREE;
-    assign is_reserved[e] = state[e] == RESERVED;
-    assign is_pending[e] = state[e] == REQUEST || state[e] == WAIT;
-    assign is_fill[e] = state[e] == FILL;
-    assign is_window[e] = state[e] == WINDOW;
+    assign state_now[e] = allocated_last[e] ? REQUEST : freed_last[e] ? FREE : state[e];
+    assign is_free[e] = state_now[e] == FREE;
+    assign is_reserved[e] = state_now[e] == RESERVED;
+    assign is_pending[e] = state_now[e] == REQUEST || state_now[e] == WAIT;
+    assign is_fill[e] = state_now[e] == FILL;
+    assign is_window[e] = state_now[e] == WINDOW;
   end
 
   // SEARCH, A CYCLE AHEAD OF T19
@@ -148,7 +201,6 @@ module top_pmt #(
   logic [31:0] match_early [4];
   logic [3:0]  same_as_t19;
   logic [31:0] allocate_one_hot;
-  logic [31:0] allocated_last;
   logic [3:0]  allocated_bank_last;
 
   for (genvar b = 0; b < 4; b++) begin : g_search
@@ -172,7 +224,8 @@ module top_pmt #(
   end
 
   // MATCHES AT T19
-  logic [31:0] match [4];
+  // The entry allocated in the previous cycle is in REQUEST and unmarked, so
+  // its bypassed bit can only count as a pending match.
   logic [31:0] window_match [4];
   logic [31:0] pending_match [4];
   logic [31:0] fill_match [4];
@@ -182,11 +235,10 @@ module top_pmt #(
   logic [3:0]  already [4];              // quadrant q already waits on the pending match of bank b
 
   for (genvar b = 0; b < 4; b++) begin : g_match
-    assign match[b] = (match_early[b] & ~allocated_last)
-                    | (allocated_last & {32{same_as_t19[b] & allocated_bank_last[b]}});
-    assign window_match[b] = match[b] & ~marked & is_window;
-    assign pending_match[b] = match[b] & ~marked & is_pending;
-    assign fill_match[b] = match[b] & ~marked & is_fill;
+    assign window_match[b] = match_early[b] & ~marked & is_window;
+    assign pending_match[b] = (match_early[b] & ~allocated_last & ~marked & is_pending)
+                            | (allocated_last & {32{same_as_t19[b] & allocated_bank_last[b]}});
+    assign fill_match[b] = match_early[b] & ~marked & is_fill;
     assign has_window[b] = |window_match[b];
     assign has_pending[b] = |pending_match[b];
     assign has_fill[b] = |fill_match[b];
@@ -226,35 +278,29 @@ module top_pmt #(
   logic        reserving;
   logic [31:0] free_low;
   logic [31:0] free_high;
-  logic [31:0] reverse_free;
+  logic [4:0]  free_index;               // index of free_low
   logic        free_for_allocation;
 
-  always_comb begin
-    for (int e = 0; e < 32; e++)
-      reverse_free[e] = is_free[31 - e];
-  end
-
-  assign free_low = lowest(is_free);
-
-  always_comb begin
-    logic [31:0] reversed_high;
-    reversed_high = lowest(reverse_free);
-    for (int e = 0; e < 32; e++)
-      free_high[e] = reversed_high[31 - e];
-  end
+  assign free_low = is_free & ~below(is_free);
+  assign free_high = is_free & ~above(is_free);
+  assign free_index = lowest_index(is_free);
 
   assign eligible = parked & ~has_resv;
   assign reserving = |eligible & |is_free;
   assign resv_pick = reserving ? round_robin(eligible, resv_pointer) : 4'b0000;
-  assign free_for_allocation = |is_free & (~reserving | |(is_free & ~free_low));
+  assign free_for_allocation = |is_free & (~reserving | several(is_free));
 
   // T19 CHOICE
-  // One miss a cycle reaches the PMT, lookups on a reservation first.
+  // Only tlb_valid and tlb_hit come late from the banks. Everything else in
+  // the decision is prepared for each bank, and the miss bits pick from it.
   logic [3:0]  resv_carry [4];           // sharers of bank b that bring their reservation
   logic [3:0]  carries_resv;
   logic [3:0]  resv_owner [4];
   logic [31:0] target [4];
+  logic [4:0]  target_index [4];
   logic [3:0]  can_allocate;
+  logic [1:0]  rank [4];                 // place of bank b in the round robin
+  logic [3:0]  ahead [4];                // banks taken before bank b when both miss
   logic [3:0]  miss;
   logic [3:0]  taken;
   logic [1:0]  bank_pointer;
@@ -264,11 +310,20 @@ module top_pmt #(
     assign carries_resv[b] = |resv_carry[b];
     assign resv_owner[b] = resv_carry[b] & (~resv_carry[b] + 4'd1);
     assign target[b] = carries_resv[b] ? decode32(resv_entry[index4(resv_owner[b])]) : free_low;
+    assign target_index[b] = carries_resv[b] ? resv_entry[index4(resv_owner[b])] : free_index;
     assign can_allocate[b] = carries_resv[b] | free_for_allocation;
+    assign rank[b] = 2'(b) - bank_pointer;
     assign miss[b] = tlb_valid[b] & look_enabled[b] & ~tlb_hit[b];
   end
 
-  assign taken = |(miss & carries_resv) ? round_robin(miss & carries_resv, bank_pointer) : round_robin(miss, bank_pointer);
+  for (genvar b = 0; b < 4; b++) begin : g_rank
+    for (genvar c = 0; c < 4; c++) begin : g_other
+      assign ahead[b][c] = (carries_resv[c] & ~carries_resv[b])
+                        | (carries_resv[c] == carries_resv[b] && rank[c] < rank[b]);
+    end
+
+    assign taken[b] = miss[b] & ~|(miss & ahead[b]);
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -277,32 +332,55 @@ module top_pmt #(
       bank_pointer <= index4(taken) + 2'd1;
   end
 
+  // OUTCOME OF EACH BANK IF TAKEN
+  logic [3:0]  allocate_ok;
+  logic [3:0]  merge_ok;
+  logic [3:0]  fill_only;                // matches an entry in FILL alone
+  logic [31:0] allocate_target [4];
+  logic [31:0] merge_target [4];
+  logic [3:0]  bank_waiters [4];
+  logic [3:0]  bank_used [4];
+  logic [4:0]  bank_entry [4];           // index of allocate_target or merge_target
+  logic [1:0]  kind_taken [4][4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_outcome
+    assign allocate_ok[b] = ~has_window[b] & ~has_pending[b] & ~has_fill[b] & can_allocate[b];
+    assign merge_ok[b] = ~has_window[b] & has_pending[b];
+    assign fill_only[b] = ~has_window[b] & ~has_pending[b] & has_fill[b];
+    assign allocate_target[b] = allocate_ok[b] ? target[b] : '0;
+    assign merge_target[b] = merge_ok[b] ? pending_match[b] : '0;
+    assign bank_waiters[b] = ({4{allocate_ok[b]}} & look_sharers[4*b +: 4])
+                           | ({4{merge_ok[b]}} & look_sharers[4*b +: 4] & ~already[b]);
+    assign bank_used[b] = {4{allocate_ok[b] & carries_resv[b]}} & resv_owner[b];
+    assign bank_entry[b] = allocate_ok[b] ? target_index[b] : merge_ok[b] ? index32(pending_match[b]) : '0;
+
+    for (genvar q = 0; q < 4; q++) begin : g_quadrant
+      always_comb begin
+        if (fill_only[b])
+          kind_taken[b][q] = PARK_NOW;
+        else if (has_window[b])
+          kind_taken[b][q] = HIT;
+        else if (has_pending[b])
+          kind_taken[b][q] = already[b][q] ? PARK_WAIT : MISS;
+        else if (can_allocate[b])
+          kind_taken[b][q] = MISS;
+        else
+          kind_taken[b][q] = PARK_WAIT;
+      end
+    end
+  end
+
   // RESULT KINDS
   logic [1:0]  kind [4][4];
   logic [3:0]  park_now;
   logic [3:0]  allocating;
-  logic [3:0]  merging;
 
   for (genvar b = 0; b < 4; b++) begin : g_kind
-    assign allocating[b] = taken[b] & ~has_window[b] & ~has_pending[b] & ~has_fill[b] & can_allocate[b];
-    assign merging[b] = taken[b] & ~has_window[b] & has_pending[b];
-    assign park_now[b] = miss[b] & (~taken[b] | (~has_window[b] & ~has_pending[b] & has_fill[b]));
+    assign allocating[b] = taken[b] & allocate_ok[b];
+    assign park_now[b] = miss[b] & (~taken[b] | fill_only[b]);
 
     for (genvar q = 0; q < 4; q++) begin : g_quadrant
-      always_comb begin
-        if (!miss[b])
-          kind[b][q] = HIT;
-        else if (park_now[b])
-          kind[b][q] = PARK_NOW;
-        else if (has_window[b])
-          kind[b][q] = HIT;
-        else if (has_pending[b])
-          kind[b][q] = already[b][q] ? PARK_WAIT : MISS;
-        else if (can_allocate[b])
-          kind[b][q] = MISS;
-        else
-          kind[b][q] = PARK_WAIT;
-      end
+      assign kind[b][q] = !miss[b] ? HIT : !taken[b] ? PARK_NOW : kind_taken[b][q];
     end
   end
 
@@ -336,8 +414,10 @@ module top_pmt #(
 
   // PMT WRITE OF THE TAKEN MISS
   logic [31:0] merge_one_hot;
-  logic [3:0]  taken_sharers;
   logic [3:0]  new_waiters;
+  logic [4:0]  write_entry;
+  logic [4:0]  allocate_entry;
+  logic        allocated;
   logic [29:0] taken_vpn;
   logic [7:0]  taken_vmid;
   logic [4*WAITER_BITS-1:0] taken_waiters;
@@ -345,16 +425,20 @@ module top_pmt #(
   always_comb begin
     allocate_one_hot = '0;
     merge_one_hot = '0;
-    taken_sharers = '0;
     new_waiters = '0;
+    write_entry = '0;
+    allocate_entry = '0;
+    allocated = 1'b0;
     taken_vpn = '0;
     taken_vmid = '0;
     taken_waiters = '0;
     for (int b = 0; b < 4; b++) begin
-      allocate_one_hot |= {32{allocating[b]}} & target[b];
-      merge_one_hot |= {32{merging[b]}} & pending_match[b];
-      taken_sharers |= {4{taken[b]}} & look_sharers[4*b +: 4];
-      new_waiters |= ({4{allocating[b]}} & look_sharers[4*b +: 4]) | ({4{merging[b]}} & look_sharers[4*b +: 4] & ~already[b]);
+      allocate_one_hot |= {32{taken[b]}} & allocate_target[b];
+      merge_one_hot |= {32{taken[b]}} & merge_target[b];
+      new_waiters |= {4{taken[b]}} & bank_waiters[b];
+      write_entry |= {5{taken[b]}} & bank_entry[b];
+      allocate_entry |= {5{allocating[b]}} & target_index[b];
+      allocated |= allocating[b];
       taken_vpn |= {30{taken[b]}} & look_vpn[30*b +: 30];
       taken_vmid |= {8{taken[b]}} & look_vmid[8*b +: 8];
       for (int q = 0; q < 4; q++)
@@ -403,7 +487,7 @@ module top_pmt #(
   end
 
   always_ff @(posedge clk) begin
-    write_address <= index32(allocate_one_hot | merge_one_hot);
+    write_address <= write_entry;
     for (int r = 0; r < 2; r++) begin
       write_data[r] <= 46'(taken_waiters[WAITER_BITS*(2*r) +: 2*WAITER_BITS]);
       write_mask[r] <= 46'({{WAITER_BITS{new_waiters[2*r + 1]}}, {WAITER_BITS{new_waiters[2*r]}}});
@@ -420,7 +504,6 @@ module top_pmt #(
   logic        order_pop;
   logic [4:0]  order_first;
 
-  assign order_first = order[order_head[4:0]];
   assign order_pop = order_head != order_tail && (!l2_req_valid || l2_req_ready);
 
   // The allocation is queued a cycle after T19, off the end of the T19 path.
@@ -430,10 +513,36 @@ module top_pmt #(
   logic [4:0]  push_entry;
 
   always_ff @(posedge clk) begin
-    push_entry <= index32(allocate_one_hot);
+    push_entry <= allocate_entry;
     if (push_valid)
       order[order_tail[4:0]] <= push_entry;
     sent_entry <= order_first;
+  end
+
+  // The head of the queue is held one-hot in a register of its own, so that
+  // the port register reads the entry key through a single AND-OR level. The
+  // register stays equal to order[order_head] whenever the queue holds an
+  // entry, and l2_req_ready only picks between the head and the one behind.
+  logic [4:0]  second_slot;
+  logic [4:0]  order_second;
+  logic [31:0] first_one_hot;
+  logic [39:0] first_key;                // {vpn, vmid} of the head entry
+
+  assign second_slot = order_head[4:0] + 5'd1;
+  assign order_second = push_valid && order_tail[4:0] == second_slot ? push_entry : order[second_slot];
+  assign order_first = index32(first_one_hot);
+
+  always_ff @(posedge clk) begin
+    if (order_pop)
+      first_one_hot <= decode32(order_second);
+    else if (push_valid && order_tail[4:0] == order_head[4:0])
+      first_one_hot <= decode32(push_entry);
+  end
+
+  always_comb begin
+    first_key = '0;
+    for (int e = 0; e < 32; e++)
+      first_key |= {40{first_one_hot[e]}} & {entry_vpn[e], entry_bank[e], entry_vmid[e]};
   end
 
   always_ff @(posedge clk) begin
@@ -441,7 +550,7 @@ module top_pmt #(
       push_valid <= 1'b0;
       sent_valid <= 1'b0;
     end else begin
-      push_valid <= |allocate_one_hot;
+      push_valid <= allocated;
       sent_valid <= order_pop;
     end
   end
@@ -461,8 +570,8 @@ module top_pmt #(
         order_head <= order_head + 6'd1;
         l2_req_valid <= 1'b1;
         l2_req_id <= order_first;
-        l2_req_vpn <= {entry_vpn[order_first], entry_bank[order_first]};
-        l2_req_vmid <= entry_vmid[order_first];
+        l2_req_vpn <= first_key[39:8];
+        l2_req_vmid <= first_key[7:0];
       end else if (l2_req_ready) begin
         l2_req_valid <= 1'b0;
       end
@@ -618,15 +727,38 @@ module top_pmt #(
 
   assign release_one_hot = release_entry ? decode32(fill_entry) : '0;
 
+  // An allocation or merge at T19 reaches waiter_held one edge late and is
+  // laid over it in the cycle between. A release in the same cycle wins, as
+  // it would on the bits themselves.
+  logic [31:0] allocated_waiters;
+  logic [31:0] merged_waiters;
+  logic [3:0]  new_waiters_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      allocated_waiters <= '0;
+      merged_waiters <= '0;
+    end else begin
+      allocated_waiters <= allocate_one_hot & ~release_one_hot;
+      merged_waiters <= merge_one_hot & ~release_one_hot;
+    end
+    new_waiters_last <= new_waiters;
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      for (int e = 0; e < 32; e++)
+        waiter[q][e] = allocated_waiters[e] ? new_waiters_last[q] : waiter_held[q][e] | (merged_waiters[e] & new_waiters_last[q]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       for (int e = 0; e < 32; e++) begin
         if (!reset_n || release_one_hot[e])
-          waiter[q][e] <= 1'b0;
-        else if (allocate_one_hot[e])
-          waiter[q][e] <= new_waiters[q];
-        else if (merge_one_hot[e] && new_waiters[q])
-          waiter[q][e] <= 1'b1;
+          waiter_held[q][e] <= 1'b0;
+        else
+          waiter_held[q][e] <= waiter[q][e];
       end
     end
   end
@@ -658,7 +790,7 @@ module top_pmt #(
     used = '0;
     for (int b = 0; b < 4; b++) begin
       released |= resv_carry[b] & ~{4{park_now[b]}};
-      used |= {4{allocating[b] & carries_resv[b]}} & resv_owner[b];
+      used |= {4{taken[b]}} & bank_used[b];
     end
   end
 
@@ -683,39 +815,57 @@ module top_pmt #(
   end
 
   // ENTRY STATES
-  logic [31:0] resv_free;
   logic [31:0] window_end;
   logic [31:0] sent_one_hot;
   logic [31:0] take_one_hot;
-
-  always_comb begin
-    resv_free = '0;
-    for (int q = 0; q < 4; q++) begin
-      if (released[q] && !used[q])
-        resv_free |= decode32(resv_entry[q]);
-    end
-  end
+  logic [31:0] reserve_one_hot;
+  logic [31:0] freeable [4];
+  logic [31:0] free_one_hot;             // reservations released unused
+  logic [2:0]  state_next [32];
 
   assign window_end = window_valid[2] ? decode32(window_entry[2]) : '0;
   assign sent_one_hot = sent_valid ? decode32(sent_entry) : '0;
   assign take_one_hot = fill_fresh ? decode32(fill_entry) : '0;
+  assign reserve_one_hot = reserving ? free_high : '0;
+
+  always_comb begin
+    free_one_hot = '0;
+    for (int q = 0; q < 4; q++) begin
+      freeable[q] = decode32(resv_entry[q]) & ~reserve_one_hot;
+      free_one_hot |= {32{released[q] & ~used[q]}} & freeable[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      freed_last <= '0;
+    else
+      freed_last <= free_one_hot;
+  end
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      if (reserve_one_hot[e])
+        state_next[e] = RESERVED;
+      else if (window_end[e])
+        state_next[e] = FREE;
+      else if (sent_one_hot[e])
+        state_next[e] = WAIT;
+      else if (take_one_hot[e])
+        state_next[e] = FILL;
+      else if (release_one_hot[e])
+        state_next[e] = granted ? WINDOW : FREE;
+      else
+        state_next[e] = state_now[e];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 32; e++) begin
       if (!reset_n)
         state[e] <= FREE;
-      else if (allocate_one_hot[e])
-        state[e] <= REQUEST;
-      else if (reserving && free_high[e])
-        state[e] <= RESERVED;
-      else if (resv_free[e] || window_end[e])
-        state[e] <= FREE;
-      else if (sent_one_hot[e])
-        state[e] <= WAIT;
-      else if (take_one_hot[e])
-        state[e] <= FILL;
-      else if (release_one_hot[e])
-        state[e] <= granted ? WINDOW : FREE;
+      else
+        state[e] <= state_next[e];
     end
   end
 
