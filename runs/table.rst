@@ -120,3 +120,13 @@ the stage's report.
      - 0
      - 9,727
      - uncommitted, 2026-12-22 22:11
+   * - top-route-ldret
+     - cheviot_tlb (LANES 8)
+     - global route, failed (tree-stage database routed again)
+     - -79.2
+     - -31,682.0
+     - -2.3
+     - 19 edges, GRT-0115 with congestion allowed
+     -
+     - 71,903
+     - uncommitted, 2026-12-22 22:40

@@ -57,3 +57,13 @@ load_ff = 5.0
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the latch-based clock gate; as Yosys reads it, the gated clock races the registers that feed the AXI domain in simulation"
+
+# The testbench holds the whole top, so the macro models of the other levels
+# are named here too.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
