@@ -22,19 +22,19 @@ item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures are from the CI run of commit COMMIT on this machine (bench, flow
+Figures are from the CI run of commit 32a8ffd (22:50, 7.5 minutes) on this machine (bench, flow
 and floorplan check), unless the row says otherwise. Setup is at SS, hold at FF,
 with extracted wires after routing and estimated wires before it. No figure
 here comes from the sign-off command's timing check yet.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +9.7 ps routed | -19.1 ps routed | -79.2 ps after clock tree, not routed |
-| hold WNS | >= 0 ps | +8.8 ps routed | +11.6 ps routed | -2.3 ps after clock tree |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +9.7 ps routed | -19.1 ps routed | -72.1 ps after clock tree, not routed |
+| hold WNS | >= 0 ps | +8.8 ps routed | +11.6 ps routed | -2.1 ps after clock tree |
 | router DRC violations | 0 | 0 | 0 | not routed (global route stops, GRT-0116) |
-| cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,049 (16 SRAMs) | 30,966 (2 regfiles) |
+| cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,049 (16 SRAMs) | 30,826 (2 regfiles) |
 | utilization at placement | 60% / 62% | 64% | 64% | |
-| SLVT share, synthesized | <= 32% | 6.6% | 3.6% | 12.8% |
+| SLVT share, synthesized | <= 32% | 6.6% | 3.6% | 10.3% |
 | outline height:width | 3:2 | | | 382.9 x 255.3 um (1.50) |
 | channels between partitions | <= 12 um | | | 8.2 to 8.7 um |
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
@@ -45,7 +45,7 @@ here comes from the sign-off command's timing check yet.
 | sign-off (`signoff run`, whole) | SIGNOFF PASS | not run | not run | not run |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
-(231,263 synthesized). The specification's sizes table gives the sweep.
+(231,123 synthesized). The specification's sizes table gives the sweep.
 
 ## Documents
 
