@@ -60,16 +60,18 @@ The test command, which CI runs on every landing, is
 
     make -j 4 ci
 
-It runs `signoff lock`, the reference model's own test, the testbench at every
-level by `signoff run --only lock,design,bench`, the layout flow at full size,
+It runs `signoff lock`, the reference model's own test, the testbench and its
+mutants at every level by `signoff run --only lock,design,bench,mutants`, the
+layout flow at full size (partitions through routing, the top through its clock
+tree until it first routes), the flow check (`scripts/check_flow.py`),
 `signoff run --early` on each level's placed DEF, and the floorplan check.
 `make model` runs the protocol models (outside CI, with the Debian package
 rumur). `make signoff` builds every level and runs the whole sign-off.
 
 The sign-off tool is the machine's `signoff` command (version 1.6d). Only its
 SIGNOFF PASS signs a level off. The project's own checks cover what it does not
-measure: the floorplan check (`scripts/check_floorplan.py`), and, still to be
-written, flat timing across the levels, the scan shift simulation and the
+measure: the floorplan check (`scripts/check_floorplan.py`), the flow check,
+and, still to be written, flat timing across the levels, the scan shift simulation and the
 four-state reset simulation.
 
 The synthesis, layout, simulation and equivalence tools, their versions and
