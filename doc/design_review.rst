@@ -51,8 +51,8 @@ Bench runs are named by their plusargs (``test=NAME``).
    * - R7
      - Two compare-exchange layers with flop overhead take about 967 ps against 688 ps.
      - high
-     - The sort runs one layer a cycle (C1 to C10). Hit latency is 23 of 25 cycles.
-     - placed timing of the coalescer at SS
+     - The sort runs one layer a cycle (C1 to C10 at 16 lanes, C1 to C6 at the design's 8). Hit latency is 23 of 25 cycles at 16 lanes and 19 at 8.
+     - routed timing of the coalescer at SS (+9.7 ps); ``test=workload`` (19 cycles)
    * - R8
      - Coalescer flops at 0.36 um2 need about 15,500 um2 at 60%. Two stacked coalescers and a channel exceed the planned 390 um die height.
      - high
