@@ -18,3 +18,6 @@ define run_layout
 	  $(if $4,timeout --kill-after=60 $4) laypnr -threads $(THREADS) -no_splash -exit $2 > $1/log.txt 2>&1 \
 	  || (status=$$?; tail -30 $1/log.txt; [ $$status -ne 124 ] || echo "$1: stopped after $4 s"; exit 1)
 endef
+
+# Make functions of the simulator and the equivalence checker
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
