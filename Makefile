@@ -4,6 +4,7 @@ LEVELS := coalescer tlb_banks cheviot_tlb
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include $(wildcard scripts/*.mk)
 
 .PHONY: all ci check lock bench early model model-faults reference signoff ci-flow flow-check
 
