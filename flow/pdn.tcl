@@ -54,21 +54,29 @@ foreach inst [$block getInsts] {
     lappend partitions $name
   }
 }
+# The core straps stop a halo short of each partition, so that the top's
+# wires can reach the partition pins at its edge. Straps ending at the edge
+# covered the M6 pins between them (shorts and end-of-line faults at the east
+# coalescers' edge).
 if {[llength $partitions]} {
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -halo {0 0 0 0}
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -halo [lrepeat 4 $partition_halo]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 
-# The middle M7 tracks over tlb_banks carry the ldret bus, so an obstruction
-# keeps the straps out of them while the grid is built.
+# The middle M7 tracks of the centre column carry the ldret bus from the
+# north edge to the south edge, so an obstruction keeps the straps out of
+# them while the grid is built. Straps there had the bus wires step round
+# their ends at the band's south edge. The top-level cells under the window
+# take their supply from the M6 straps, fed by the M7 straps either side.
 set window {}
 if {[info exists bus_window]} {
   set tlb [$block findInst u_tlb]
   set box [$tlb getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
   set half [expr {round($bus_window * $dbu / 2)}]
+  set die [$block getDieArea]
   set window [odb::dbObstruction_create $block [$tech findLayer M7] \
-    [expr {$middle - $half}] [$box yMin] [expr {$middle + $half}] [$box yMax]]
+    [expr {$middle - $half}] [$die yMin] [expr {$middle + $half}] [$die yMax]]
 }
 
 pdngen

@@ -56,6 +56,97 @@ foreach inst [$block getInsts] {
 # FIRST PLACEMENT
 global_placement -density $place_density
 
+# PARTITION CHAIN ENDS
+# At the top each partition chain runs from its port on the north edge to
+# the partition's pins at the band and back. Timed in func mode, those two
+# crossings missed the port budgets by up to 73 ps. Each partition chain
+# therefore takes two of the top's own flops at each end, one nearest the
+# port and one nearest the partition pin, so that each crossing has a whole
+# cycle from flop to flop. A synchronizer's first stage is never taken.
+proc location_um {object} {
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc nearest_flop {object} {
+  global end_pool
+  lassign [location_um $object] x y
+  set best ""
+  set best_distance 0
+  foreach flop $end_pool {
+    lassign [location_um $flop] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flop left for a partition chain end"
+  }
+  set end_pool [lsearch -all -inline -exact -not $end_pool $best]
+  return $best
+}
+
+proc output_net {flop} {
+  set output [$flop findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName].scan_out"]
+    $output connect $net
+  }
+  return $net
+}
+
+set end_pool {}
+foreach flop $flops {
+  set first_stage 0
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern [$flop getName]]} {
+      set first_stage 1
+    }
+  }
+  if {!$first_stage} {
+    lappend end_pool $flop
+  }
+}
+set taken {}
+for {set port 0} {$port < $scan_first_port} {incr port} {
+  set in_port [$block findBTerm "scan_in\[$port\]"]
+  set out_port [$block findBTerm "scan_out\[$port\]"]
+  set in_net [$in_port getNet]
+  set out_net [$out_port getNet]
+  set partition_in [lindex [lmap iterm [$in_net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}] 0]
+  set partition_out [lindex [lmap iterm [$out_net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}] 0]
+  if {$partition_in eq "" || $partition_out eq ""} {
+    error "scan_in\[$port\] or scan_out\[$port\] reaches no partition pin"
+  }
+
+  set head_port [nearest_flop $in_port]
+  set head_partition [nearest_flop $partition_in]
+  set tail_partition [nearest_flop $partition_out]
+  set tail_port [nearest_flop $out_port]
+
+  # scan_in port, flop by the port, flop by the partition, partition pin
+  [$head_port findITerm SI] connect $in_net
+  [$head_partition findITerm SI] connect [output_net $head_port]
+  $partition_in disconnect
+  $partition_in connect [output_net $head_partition]
+
+  # partition pin, flop by the partition, flop by the port, scan_out port
+  [$tail_partition findITerm SI] connect $out_net
+  [$tail_port findITerm SI] connect [output_net $tail_partition]
+  $out_port disconnect
+  $out_port connect [output_net $tail_port]
+
+  lappend taken $head_port $head_partition $tail_partition $tail_port
+}
+if {[llength $taken]} {
+  set flops [lmap flop $flops {expr {$flop in $taken ? [continue] : $flop}}]
+  puts "[llength $taken] flops end the $scan_first_port partition chains"
+}
+
 # CHAINS
 # Flops are ordered in bands across the die, south to north, each band
 # serpentine in rows of ten cell rows, and the order is cut into equal chains

@@ -5,7 +5,10 @@ set die_height [expr {double([$die_box yMax]) / $dbu}]
 # PARTITIONS
 # Coalescers fill the four corners against the west and east edges, flipped
 # so that each one's band-side corner faces the die centre. tlb_banks sits in
-# the centre column on the south edge.
+# the centre column, just north of a strip of top-level rows on the south
+# edge. Over tlb_banks only M7 is free, so without the strip an ldret_out wire
+# that reaches the bank's north edge one gcell off its pin's column has no
+# layer on which to step across (GRT-0116 in the bottom gcell row).
 foreach {name orientation} $partition_orientations {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -18,7 +21,7 @@ foreach {name orientation} $partition_orientations {
   set y [expr {$orientation in {R0 MY} ? floor(($die_height - $height) / 0.192) * 0.192 : 0}]
   if {[$master getName] eq "tlb_banks"} {
     set x [expr {($die_width - $width) / 2}]
-    set y 0
+    set y $bus_strip
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM

@@ -4,6 +4,7 @@ set channel 8                 ;# between partitions, and between a partition and
 set channel_limit 12
 set core_margin 0
 set macro_halo 8
+set partition_halo 1.0        ;# core supply straps kept off the partition edges, um
 set tap_distance 25
 set top_layer M7
 
@@ -11,6 +12,7 @@ set top_layer M7
 set partition_orientations {u_coal0 R0 u_coal1 MX u_coal2 MY u_coal3 R180 u_tlb R0}
 set regfile_orientations {R0 MY}
 set band_height 80            ;# band of top-level rows centred at mid-height, um
+set bus_strip 2.16            ;# top-level rows between tlb_banks and the south edge, um
 
 # PINS
 set quadrant_sides {q0 west q1 west q2 east q3 east}
