@@ -1,0 +1,7 @@
+VERSION 5.8 ;
+MACRO coalescer
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 50 BY 90 ;
+END coalescer
+END LIBRARY

@@ -1,0 +1,27 @@
+library (coalescer_fast) {
+  time_unit : "1ps";
+  lu_table_template(template_2) {
+    variable_1 : input_net_transition;
+    index_1("0,20,40");
+  }
+  cell (coalescer) {
+    pin(clk) {
+      direction : input;
+      clock : true;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(template_2) {
+          values("140,142,144");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(template_2) {
+          values("166,168,170");
+        }
+      }
+    }
+  }
+}
