@@ -11,7 +11,7 @@ LEVELS := coalescer tlb_banks cheviot_tlb
 all: flow
 
 # CHECKS RUN IN CI
-ci: lock reference bench ci-flow early check flow-check
+ci: lock reference bench ci-flow early check flow-check targets targets-test
 
 lock:
 	signoff lock
@@ -34,17 +34,18 @@ check: place
 	python3 scripts/check_floorplan.py
 	$(MAKE) check-floorplan-test
 
-# Partitions run through routing. The top runs through its clock tree until it
-# first routes, as signoff/pending says.
-ci-flow: final-coalescer final-tlb_banks cts-cheviot_tlb
+# Every level runs through routing and the GDS merge.
+ci-flow: final-coalescer final-tlb_banks final-cheviot_tlb
 
 flow-check: ci-flow
 	python3 scripts/check_flow.py --level coalescer --stage route
 	python3 scripts/check_flow.py --level tlb_banks --stage route
-	python3 scripts/check_flow.py --level cheviot_tlb --stage cts
+	python3 scripts/check_flow.py --level cheviot_tlb --stage route
 	@if python3 scripts/check_flow.py --level coalescer --stage route --build tests/cases/check_flow_bad \
-	    --pending tests/cases/check_flow_bad/pending > /dev/null; then \
+	    --pending tests/cases/check_flow_bad/pending > $(BUILD)/check_flow_bad.log 2>&1; then \
 	  echo "check_flow.py passed a bad layout"; exit 1; \
+	elif ! grep -q "^FAIL coalescer: .*unrouted nets" $(BUILD)/check_flow_bad.log; then \
+	  cat $(BUILD)/check_flow_bad.log; echo "check_flow.py failed the bad layout for another reason"; exit 1; \
 	fi
 
 # PROTOCOL MODELS, outside CI

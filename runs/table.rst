@@ -130,3 +130,13 @@ the stage's report.
      -
      - 71,903
      - uncommitted, 2026-12-22 22:40
+   * - top-route
+     - cheviot_tlb (LANES 8)
+     - final
+     - 17.3
+     - 0.0
+     - -16.6
+     - 1 edge, none real
+     - 0
+     - 72,153
+     - 5af832c

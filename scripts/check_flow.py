@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
-"""Holds a level's last layout stage to its timing, routing and DRC results.
-
-Negative slack, router violations or unrouted nets fail unless signoff/pending
-lists the level's item. A level that does not route yet is checked at its
-clock tree, and needs a pending routing row.
-"""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+import check_floorplan
+
+# A port lies on the block pin that it feeds when their centres are this close, um.
+ABUTMENT = 0.5
 
 
 def pending_keys(path):
@@ -84,6 +83,33 @@ def unrouted_nets(def_path):
     return unrouted
 
 
+def abutted(def_path, names, build):
+    # Nets of a port that lies on a partition pin at the die edge join by
+    # overlapping metal and have no wire of their own.
+    if "COMPONENTS" not in Path(def_path).read_text():
+        return set()
+    design = check_floorplan.read_def(def_path)
+    masters = {component[0] for component in design["components"].values()}
+    lefs = [Path(build) / master / "views" / f"{master}.lef" for master in masters]
+    macros = check_floorplan.read_lef_macros([str(path) for path in lefs if path.exists()])
+    joined = set()
+    for name in names:
+        ends = design["nets"].get(name, [])
+        ports = [pin for inst, pin in ends if inst == "PIN"]
+        blocks = [(inst, pin) for inst, pin in ends if inst != "PIN" and design["components"][inst][0] in macros]
+        if len(ends) != 2 or len(ports) != 1 or len(blocks) != 1:
+            continue
+        location, _ = design["pins"].get(ports[0], (None, None))
+        inst, pin = blocks[0]
+        if location is None or pin not in macros[design["components"][inst][0]]["pins"]:
+            continue
+        x, y = check_floorplan.pin_at(macros, design["components"][inst], pin, design["units"])
+        port_x, port_y = location[0] / design["units"], location[1] / design["units"]
+        if abs(x - port_x) <= ABUTMENT and abs(y - port_y) <= ABUTMENT:
+            joined.add(name)
+    return joined
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -111,6 +137,11 @@ def main():
         if violations and not listed(keys, args.level, "routing"):
             failures.append(f"{violations} router violations")
         unrouted = unrouted_nets(folder / "final.def")
+        if unrouted:
+            joined = abutted(folder / "final.def", unrouted, args.build)
+            if joined:
+                print(f"{len(joined)} port nets join their partition pins by abutment")
+            unrouted = [name for name in unrouted if name not in joined]
         if unrouted and not listed(keys, args.level, "routing"):
             failures.append(f"{len(unrouted)} unrouted nets, first {unrouted[0]}")
     elif not listed(keys, args.level, "routing"):
