@@ -486,9 +486,16 @@ and the 3:2 ratio then gives 270 um of width. The centre column is about 98 um
 wide. From north to south it holds the top's north region (L2 link, AXI
 registers, PMT and its regfiles, the first ``ldret`` stage), a band of about
 80 um centred at mid-height (bank arbiters, result routing, fill delivery and
-the second ``ldret`` stage), and ``tlb_banks`` below it down to the south edge.
-The band covers the pin windows of all four coalescers, so ``tlb_banks`` is at
-most half the die height less 40 um tall. Channels between partitions are 8 um.
+the second ``ldret`` stage), and ``tlb_banks`` below it, down to a strip of
+top-level rows 2.16 um high along the south edge. The band covers the pin
+windows of all four coalescers, so ``tlb_banks`` is at most half the die height
+less 40 um tall. Channels between partitions are 8 um.
+
+The strip under ``tlb_banks`` is there for the ``ldret_out`` wires. Over
+``tlb_banks`` only M7 is free, and it runs north to south, so a wire that
+arrives one gcell column away from its pin needs a horizontal layer somewhere
+south of the band to step across. Without the strip the global router had none
+and stopped on overflow in the bottom gcell row.
 
 A coalescer's quadrant pins run along its outer edge in lane order on M4 and M6.
 Its band-side pins (about 440) sit on its inner edge within 30 um of the corner
@@ -500,8 +507,12 @@ logic strip, and its ports are on its north edge, facing the band.
 Partitions route M1 to M6 and the top up to M7. Partition grids are M1 and M2
 rails with M5 and M6 straps and supply pins on M6. The top adds M7 straps and M8
 straps, which are its supply pins. Static IR drop is shared as 0.8% inside a
-partition and 1.2% at the top. The middle M7 tracks over ``tlb_banks`` are kept
-for the ``ldret`` bus.
+partition and 1.2% at the top. The middle 72 um of M7 tracks over the centre
+column are kept for the ``ldret`` bus from the north edge to the south edge,
+so the top's M7 straps leave that window out, and the top-level cells under it
+take their supply from M6 straps fed at both sides of the window. The top's
+core straps stop 1 um short of every partition, so that its wires can reach
+the partition pins at the partition edge.
 
 The outline is fixed at RTL freeze from the first synthesis at the target
 utilizations.
@@ -561,7 +572,11 @@ coalescer, 4 in ``tlb_banks`` and 4 in the top's own logic, 40 in all, each of
 about 2,000 flops or fewer. Chain i of the top runs from ``scan_in[i]`` to
 ``scan_out[i]``: chains 0 to 31 pass through the coalescers (8 each, in instance
 order), 32 to 35 through ``tlb_banks`` and 36 to 39 through the top's own logic.
-No chain ends on a synchronizer's first stage. Every clock gate takes
+Each of chains 0 to 35 also takes four of the top's flops, two at each end:
+one next to its north-edge port and one next to the partition pin. Each
+crossing of the die is then a whole cycle from flop to flop, also in ``func``
+mode, where the scan paths are timed like any other. No chain ends on a
+synchronizer's first stage. Every clock gate takes
 ``scan_en`` as its test enable. Transition test is launch-off-capture.
 
 Sizes
