@@ -1,0 +1,8 @@
+module tiny_part (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire n1;
+  DFFHQNx1_ASAP7_75t_R r (.CLK(clk), .D(d), .QN(n1));
+  INVx1_ASAP7_75t_R i (.A(n1), .Y(q));
+endmodule

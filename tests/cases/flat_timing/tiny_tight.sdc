@@ -1,0 +1,5 @@
+create_clock -name clk -period 100 [get_ports clk]
+set_input_delay -clock clk -max 100 [get_ports d]
+set_input_delay -clock clk -min 50 [get_ports d]
+set_output_delay -clock clk -max 100 [get_ports q]
+set_output_delay -clock clk -min 0 [get_ports q]
