@@ -61,11 +61,7 @@ module tlb_bank_state (
     end
   end
 
-  always_comb begin
-    fill_way = '0;
-    for (int s = 0; s < 128; s++)
-      fill_way |= {2{set_select[s]}} & victim[s];
-  end
+  assign fill_way = victim[set];
 
   // VALID BITS FOR B18
   // The set's valid bits are read in B17, which keeps the 128:1 mux off the
