@@ -6,12 +6,16 @@ LEVELS := coalescer tlb_banks cheviot_tlb
 -include flow/flow.mk
 -include $(wildcard scripts/*.mk)
 
-.PHONY: all ci check lock bench early model model-faults reference signoff ci-flow flow-check
+.PHONY: all ci check lock bench early model model-faults reference signoff ci-flow flow-check layout-checks
 
 all: flow
 
 # CHECKS RUN IN CI
-ci: lock reference bench ci-flow early check flow-check targets targets-test
+ci: lock reference bench ci-flow early check flow-check layout-checks
+
+# The project's own checks of the built layouts, once every level is routed.
+layout-checks: ci-flow
+	$(MAKE) targets targets-test scan-sim scan-sim-test reset-sim reset-sim-test flat-timing flat-timing-test
 
 lock:
 	signoff lock
@@ -56,7 +60,12 @@ model-faults:
 	$(MAKE) -C model/murphi model-faults
 
 # WHOLE SIGN-OFF, outside CI
+# Levels run one at a time, partitions first, then the project's own checks.
+# Every one runs, and the target fails if any of them failed.
 signoff: flow
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || exit 1; \
-	done
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 || status=1; \
+	done; \
+	$(MAKE) targets scan-sim reset-sim flat-timing || status=1; \
+	exit $$status

@@ -147,6 +147,7 @@ detailed_placement
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/scan_enable.tcl
 estimate_parasitics -placement
 
 # INSERTION DELAY
@@ -183,11 +184,12 @@ if {[info exists insertion_delay]} {
   puts [format "insertion delay %.1f ps as built, %.1f ps with %d delay buffers, target %.1f ps" \
     $built $latency $added $insertion_delay]
   read_sdc $::env(SDC)
+  source $::env(FLOW_DIR)/scan_enable.tcl
 }
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

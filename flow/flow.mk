@@ -63,7 +63,7 @@ coalescer_ROUTE_LIMIT := 2700
 tlb_banks_ROUTE_LIMIT := 1800
 cheviot_tlb_ROUTE_LIMIT := 2700
 
-FLOW_SCRIPTS := flow/load.tcl
+FLOW_SCRIPTS := flow/load.tcl flow/scan_enable.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn scan place cts route final flow FORCE

@@ -32,6 +32,7 @@ if {![info exists ::env(INPUT_DB)]} {
 
 # TIMING
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/scan_enable.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 

@@ -97,7 +97,7 @@ if {[info exists bus_window]} {
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 set hook $::env(HOOKS)/place_repair.tcl
 if {[file exists $hook]} {
   source $hook

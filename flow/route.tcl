@@ -5,6 +5,7 @@ set out $::env(OUT_DIR)
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/scan_enable.tcl
 
 # LAYERS
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -37,7 +38,7 @@ write_def $out/global.def
 
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -135,10 +135,13 @@ for {set port 0} {$port < $scan_first_port} {incr port} {
   $partition_in connect [output_net $head_partition]
 
   # partition pin, flop by the partition, flop by the port, scan_out port
+  # The partition's old port net keeps its wires to the partition pin, and
+  # takes a name of its own, or the netlist and the SPEF name it differently.
   [$tail_partition findITerm SI] connect $out_net
   [$tail_port findITerm SI] connect [output_net $tail_partition]
   $out_port disconnect
   $out_port connect [output_net $tail_port]
+  $out_net rename "scan_chain_end_$port"
 
   lappend taken $head_port $head_partition $tail_partition $tail_port
 }
