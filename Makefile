@@ -16,6 +16,7 @@ ci: lock reference bench ci-flow early check flow-check layout-checks
 # The project's own checks of the built layouts, once every level is routed.
 layout-checks: ci-flow
 	$(MAKE) targets targets-test scan-sim scan-sim-test reset-sim reset-sim-test flat-timing flat-timing-test
+	$(MAKE) equiv equiv-test
 
 lock:
 	signoff lock
@@ -67,5 +68,5 @@ signoff: flow
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 4 || status=1; \
 	done; \
-	$(MAKE) targets scan-sim reset-sim flat-timing || status=1; \
+	$(MAKE) targets scan-sim reset-sim flat-timing equiv || status=1; \
 	exit $$status
