@@ -23,7 +23,11 @@ set outside [at_mean_arrival clk]
 set quadrant_inputs [get_ports {req_valid req_lane_valid* req_vpn* req_vmid* req_tag*}]
 set quadrant_outputs [get_ports {req_ready rsp_* fill_*}]
 set_input_delay {*}$outside -max 280 $quadrant_inputs
-set_input_delay {*}$outside -min 0 $quadrant_inputs
+# The top drives these pins straight from its ports, counted from the top's
+# own registers, while the coalescer's registers are clocked up to 30 ps
+# later (the skew allowed between levels). Hold is met here with that much
+# in hand. Set at the one rebudget, from flat timing at SS and FF.
+set_input_delay {*}$outside -min -30 $quadrant_inputs
 set_output_delay {*}$outside -max 310 $quadrant_outputs
 set_output_delay {*}$outside -min 0 $quadrant_outputs
 

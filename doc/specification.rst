@@ -564,6 +564,18 @@ the ``shift`` mode every port has 2.0 ns. The set is rebudgeted once, from flat
 timing of the assembled design with extracted parasitics at SS and FF, and then
 frozen.
 
+The one rebudget came from the flat timing of the layouts at commit 7025cc3.
+Every coalescer port met setup and hold in all four instances, and the
+thinnest were the hold of the quadrant inputs at FF, 3.8 to 8.6 ps. The top
+drives those pins straight from its ports, and its port budgets count from
+the top's own registers, while the coalescer's registers are clocked up to
+15 ps later at FF. Timed by the partition views against the top's registers,
+as the top's sign-off does, they missed hold by 7.3 ps. The ``req_*`` inputs
+therefore take a minimum delay of -30 ps, the skew allowed between the levels,
+so that the coalescer meets their hold with that much in hand. Every other
+budget stays as above. The tables before and after are kept with the run
+records.
+
 Test
 ----
 

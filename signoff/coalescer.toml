@@ -23,7 +23,15 @@ reason = "scan chains are stitched after the first placement"
 # PORT BUDGETS, the partition's own (Partition budgets in the specification)
 
 [[timing.port]]
-name = ["req_*", "rsp_*", "fill_*"]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [-0.030, 0.28]
+output_ns = [0.0, 0.31]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rsp_*", "fill_*"]
 modes = ["func"]
 input_ns = [0.0, 0.28]
 output_ns = [0.0, 0.31]
