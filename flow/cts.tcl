@@ -125,7 +125,7 @@ foreach pair $memory_pins {
   }
   set feed [[lindex [lmap pin [$best getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
   set buffer [odb::dbInst_create $block [$best getMaster] "clock_memory_$index"]
-  set net [odb::dbNet_create $block "clock_memory_$index"]
+  set net [odb::dbNet_create $block "clock_memory_net_$index"]
   $net setSigType CLOCK
   foreach pin [$buffer getITerms] {
     if {[$pin isInputSignal]} {
