@@ -140,3 +140,33 @@ the stage's report.
      - 0
      - 72,153
      - 5af832c
+   * - rebudget
+     - coalescer (LANES 8, rebudget)
+     - final
+     - 2.0
+     - 0.0
+     - 9.5
+     - 48 edges, none real
+     - 0
+     - 8,541
+     - e0f0768
+   * - rebudget
+     - tlb_banks (fill way by index)
+     - final
+     - 7.1
+     - 0.0
+     - 7.8
+     - 34 edges, none real
+     - 0
+     - 9,806
+     - e0f0768
+   * - rebudget
+     - cheviot_tlb (LANES 8)
+     - final
+     - 8.6
+     - 0.0
+     - 5.8
+     - 1 edge, none real
+     - 0
+     - 72,066
+     - e0f0768
