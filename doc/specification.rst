@@ -487,7 +487,7 @@ wide. From north to south it holds the top's north region (L2 link, AXI
 registers, PMT and its regfiles, the first ``ldret`` stage), a band of about
 80 um centred at mid-height (bank arbiters, result routing, fill delivery and
 the second ``ldret`` stage), and ``tlb_banks`` below it, down to a strip of
-top-level rows 2.16 um high along the south edge. The band covers the pin
+top-level rows 1.08 um high along the south edge. The band covers the pin
 windows of all four coalescers, so ``tlb_banks`` is at most half the die height
 less 40 um tall. Channels between partitions are 8 um.
 

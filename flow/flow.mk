@@ -71,7 +71,7 @@ FLOW_SCRIPTS := flow/load.tcl flow/scan_enable.tcl
 # Writes to $@ the digest of the files $1 and the words $2, and leaves $@
 # alone while it stays the same, so that a stage is redone only when the
 # content of its inputs changes, never for a date. A digest waits for the
-# files that it covers.
+# files that it covers, and a stage depends on its digest alone.
 define digest
 	@mkdir -p $(@D)
 	@{ sha256sum $1; echo '$2'; } | sha256sum > $@.new
@@ -115,28 +115,28 @@ $(BUILD)/$1/synth/netlist.v: $(BUILD)/$1/synth/inputs.sha
 $(BUILD)/$1/floorplan/inputs.sha: FORCE $(BUILD)/$1/synth/netlist.v $$($1_VIEWS)
 	$$(call digest,$$($1_LAYOUT_INPUTS) flow/floorplan.tcl flow/pins.tcl flow/floorplan/$1.tcl $(BUILD)/$1/synth/netlist.v $$($1_VIEWS),$(DONT_USE))
 
-$(BUILD)/$1/floorplan/floorplan.odb: $(BUILD)/$1/floorplan/inputs.sha $(BUILD)/$1/synth/netlist.v $$($1_VIEWS)
+$(BUILD)/$1/floorplan/floorplan.odb: $(BUILD)/$1/floorplan/inputs.sha
 	$$(call run_layout,$(BUILD)/$1/floorplan,flow/floorplan.tcl,$(call layout_env,$1) OUT_DIR=$(BUILD)/$1/floorplan)
 
 # POWER GRID
 $(BUILD)/$1/pdn/inputs.sha: FORCE $(BUILD)/$1/floorplan/floorplan.odb
 	$$(call digest,$$($1_LAYOUT_INPUTS) flow/pdn.tcl $(BUILD)/$1/floorplan/floorplan.odb,)
 
-$(BUILD)/$1/pdn/pdn.odb: $(BUILD)/$1/pdn/inputs.sha $(BUILD)/$1/floorplan/floorplan.odb
+$(BUILD)/$1/pdn/pdn.odb: $(BUILD)/$1/pdn/inputs.sha
 	$$(call run_layout,$(BUILD)/$1/pdn,flow/pdn.tcl,$(call layout_env,$1) INPUT_DB=$(BUILD)/$1/floorplan/floorplan.odb OUT_DIR=$(BUILD)/$1/pdn)
 
 # SCAN SWAP, FIRST PLACEMENT AND STITCH
 $(BUILD)/$1/scan/inputs.sha: FORCE $(BUILD)/$1/pdn/pdn.odb
 	$$(call digest,$$($1_LAYOUT_INPUTS) flow/scan.tcl $(BUILD)/$1/pdn/pdn.odb,)
 
-$(BUILD)/$1/scan/scan.odb: $(BUILD)/$1/scan/inputs.sha $(BUILD)/$1/pdn/pdn.odb
+$(BUILD)/$1/scan/scan.odb: $(BUILD)/$1/scan/inputs.sha
 	$$(call run_layout,$(BUILD)/$1/scan,flow/scan.tcl,$(call layout_env,$1) INPUT_DB=$(BUILD)/$1/pdn/pdn.odb OUT_DIR=$(BUILD)/$1/scan)
 
 # PLACEMENT
 $(BUILD)/$1/place/inputs.sha: FORCE $(BUILD)/$1/scan/scan.odb
 	$$(call digest,$$($1_LAYOUT_INPUTS) flow/place.tcl flow/pins.tcl flow/picture.tcl tools/hooks/place_repair.tcl $(BUILD)/$1/scan/scan.odb,)
 
-$(BUILD)/$1/place/placed.odb: $(BUILD)/$1/place/inputs.sha $(BUILD)/$1/scan/scan.odb
+$(BUILD)/$1/place/placed.odb: $(BUILD)/$1/place/inputs.sha
 	$$(call run_layout,$(BUILD)/$1/place,flow/place.tcl,$(call layout_env,$1) INPUT_DB=$(BUILD)/$1/scan/scan.odb OUT_DIR=$(BUILD)/$1/place)
 	$$(call run_picture,$(BUILD)/$1/place,flow/picture.tcl,$(call layout_env,$1) DEF=$(BUILD)/$1/place/placed.def IMAGE=$(BUILD)/$1/place/placed.png)
 
@@ -147,7 +147,7 @@ $(BUILD)/$1/cts/inputs.sha: FORCE $(BUILD)/$1/place/placed.odb $$($1_FAST_VIEWS)
 	$$(call digest,$$($1_LAYOUT_INPUTS) flow/cts.tcl flow/timing.tcl \
 	  $(BUILD)/$1/place/placed.odb $$($1_FAST_VIEWS),)
 
-$(BUILD)/$1/cts/cts.odb: $(BUILD)/$1/cts/inputs.sha $(BUILD)/$1/place/placed.odb
+$(BUILD)/$1/cts/cts.odb: $(BUILD)/$1/cts/inputs.sha
 	$$(call run_layout,$(BUILD)/$1/cts,flow/cts.tcl,$(call corner_env,$1) INPUT_DB=$(BUILD)/$1/place/placed.odb \
 	  OUT_DIR=$(BUILD)/$1/cts,$($1_CTS_LIMIT))
 
@@ -156,7 +156,7 @@ $(BUILD)/$1/route/inputs.sha: FORCE $(BUILD)/$1/cts/cts.odb
 	$$(call digest,$$($1_LAYOUT_INPUTS) flow/route.tcl flow/timing.tcl flow/congestion.py $(wildcard tools/hooks/route_*.tcl) \
 	  $(BUILD)/$1/cts/cts.odb,$($1_ROUTE_LIMIT))
 
-$(BUILD)/$1/route/final.odb: $(BUILD)/$1/route/inputs.sha $(BUILD)/$1/cts/cts.odb
+$(BUILD)/$1/route/final.odb: $(BUILD)/$1/route/inputs.sha
 	$$(call run_layout,$(BUILD)/$1/route,flow/route.tcl,$(call corner_env,$1) INPUT_DB=$(BUILD)/$1/cts/cts.odb \
 	  OUT_DIR=$(BUILD)/$1/route,$($1_ROUTE_LIMIT))
 	@python3 flow/congestion.py --def $(BUILD)/$1/route/global.def --report $(BUILD)/$1/route/congestion.rpt \
@@ -169,7 +169,7 @@ $(BUILD)/$1/final/inputs.sha: FORCE $(BUILD)/$1/route/final.def $$($1_GDS)
 	$$(call digest,flow/gds.py flow/picture.tcl $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS) \
 	  $(BUILD)/$1/route/final.def $$($1_GDS),$(GDS_ALLOW_EMPTY))
 
-$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/inputs.sha $(BUILD)/$1/route/final.def $$($1_GDS)
+$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/inputs.sha
 	@mkdir -p $(BUILD)/$1/final
 	@echo "gds in $(BUILD)/$1/final"
 	@klayout -zz -rd top=$1 -rd def_file=$(BUILD)/$1/route/final.def -rd out=$(BUILD)/$1/final/$1.tmp.gds \
@@ -188,7 +188,7 @@ $(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/inputs.sha $(BUILD)/$1/route/final.d
 $(BUILD)/$1/views/inputs.sha: FORCE $(BUILD)/$1/route/final.odb
 	$$(call digest,$$($1_LAYOUT_INPUTS) $(TYPICAL_LIB_FILES) flow/views.tcl $(BUILD)/$1/route/final.odb $(BUILD)/$1/route/final.spef,)
 
-$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/views/inputs.sha $(BUILD)/$1/route/final.odb
+$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/views/inputs.sha
 	@mkdir -p $(BUILD)/$1/views
 	@grep -v '^set_driving_cell' constraints/$1.func.sdc > $(BUILD)/$1/views/views.sdc
 	$$(call run_layout,$(BUILD)/$1/views/slow,flow/views.tcl,$(call layout_env,$1) SDC=$(BUILD)/$1/views/views.sdc \

@@ -43,6 +43,9 @@ for cell in merged.each_cell():
         print("ERROR: orphan cell %s" % cell.name)
         errors += 1
 
-merged.write(out)
+# Without timestamps the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print("wrote %s, %d cells" % (out, merged.cells()))
 sys.exit(1 if errors else 0)

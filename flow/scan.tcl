@@ -170,14 +170,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
   set members [lrange $ordered $first $last]
 
-  # A synchronizer's first stage may go metastable, so it never ends a chain.
-  set tail [lindex $members end]
-  foreach pattern $sync_first_stages {
-    if {[string match $pattern [$tail getName]] && [llength $members] > 1} {
-      set members [lreplace $members end-1 end $tail [lindex $members end-1]]
-      break
+  # A synchronizer's first stage may go metastable, so it never ends a
+  # chain. Every first stage in the chain moves to its head.
+  set first_stages {}
+  set others {}
+  foreach flop $members {
+    set first_stage 0
+    foreach pattern $sync_first_stages {
+      if {[string match $pattern [$flop getName]]} {
+        set first_stage 1
+      }
+    }
+    if {$first_stage} {
+      lappend first_stages $flop
+    } else {
+      lappend others $flop
     }
   }
+  set members [concat $first_stages $others]
 
   set port [expr {$scan_first_port + $chain}]
   set previous [port_net "scan_in\[$port\]"]

@@ -12,7 +12,7 @@ set top_layer M7
 set partition_orientations {u_coal0 R0 u_coal1 MX u_coal2 MY u_coal3 R180 u_tlb R0}
 set regfile_orientations {R0 MY}
 set band_height 80            ;# band of top-level rows centred at mid-height, um
-set bus_strip 2.16            ;# top-level rows between tlb_banks and the south edge, um
+set bus_strip 1.08            ;# top-level rows between tlb_banks and the south edge, um
 
 # PINS
 set quadrant_sides {q0 west q1 west q2 east q3 east}
