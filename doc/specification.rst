@@ -514,8 +514,57 @@ take their supply from M6 straps fed at both sides of the window. The top's
 core straps stop 1 um short of every partition, so that its wires can reach
 the partition pins at the partition edge.
 
-The outline is fixed at RTL freeze from the first synthesis at the target
-utilizations.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+Up to the freeze each partition's core followed its synthesized area at the
+target utilization, and placement repair, port buffers and taps then brought
+both partitions to 64% at placement. At the freeze the outline is sized from
+the placed cell area of the layouts at commit 62fce18 instead, so that each
+partition sits at its target once placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - placed area (um2)
+     - target
+     - core (um2)
+     - die (um)
+   * - coalescer
+     - 8,031
+     - 60%
+     - 13,385
+     - 71.496 x 191.448
+   * - ``tlb_banks``
+     - 9,556 (3,778 of cells, 5,778 of SRAMs)
+     - 62%
+     - 15,413
+     - 101.466 x 154.776
+   * - die
+     -
+     -
+     -
+     - 260.82 x 391.23
+
+The coalescer's width w solves h = 1.5 w + k with h w equal to its core, so
+that two coalescers and the channel are as tall as the die and two
+coalescers, two channels and ``tlb_banks`` as wide, at 3:2. Here k is 84.5 um
+(the core margins, one and a half channels, three quarters of the
+``tlb_banks`` width, less half the 192 nm track step). That gives a core of
+70.4 x 190.2 um. Rows of 0.27 um, 0.54 um margins and a height of 24 nm over
+a multiple of 192 nm, which keeps the M4 and M6 pins on the top's tracks in
+every orientation, round it to the die above. ``tlb_banks`` keeps the
+100.4 um core width of its SRAM columns and logic strips, so its core of
+15,413 um2 is 153.5 um tall.
+
+The top's die is two coalescer dies and an 8 um channel tall, rounded up to
+whole rows (391.23 um), and 1.5 times narrower (260.82 um), which is more
+than the 260.46 um of two coalescers, two channels and ``tlb_banks``. The
+channels come out at 8.2 um. The die area is 102,041 um2, a goal of the top's
+sign-off from the freeze on. ``tlb_banks`` and the strip under it reach
+155.86 um, 0.26 um above half the die height less 40 um, so the band is
+79.7 um tall.
 
 Partition budgets
 -----------------

@@ -36,7 +36,10 @@ puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 # below the north edge.
 set track_step 0.192
 set track_rest 0.024
-if {[info exists utilization]} {
+if {[info exists die_size]} {
+  # Fixed at RTL freeze, from the placed cell area at the target utilization.
+  lassign $die_size die_width die_height
+} elseif {[info exists utilization]} {
   set core [expr {($cell_area + $macro_area) * 100.0 / $utilization}]
   if {[info exists top_die_ratio]} {
     # Two coalescers stacked with a channel between them are as tall as the

@@ -40,7 +40,7 @@ endef
 targets-test:
 	@mkdir -p $(TARGETS_DIR)
 	$(call targets_case,--check slvt --level coalescer --build $(TARGETS_CASES)/slvt,an SLVT share of 60%,SLVT holds)
-	$(call targets_case,--check utilization --level coalescer --build $(TARGETS_CASES)/utilization,a dense partition,routed utilization)
+	$(call targets_case,--check utilization --level coalescer --build $(TARGETS_CASES)/utilization,a dense partition,placed utilization)
 	$(call targets_case,--check channels --build $(TARGETS_CASES)/channels,a wide channel,channel of)
 	$(call targets_case,--check clock --build $(TARGETS_CASES)/clock --clocks $(TARGETS_CASES)/clock/clocks,a late partition,from the top's at FF)
 	$(call targets_case,--check clock --build $(TARGETS_CASES)/clock --clocks $(TARGETS_CASES)/clock/broken,a garbled clock report,unparsed line)

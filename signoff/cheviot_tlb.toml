@@ -43,3 +43,8 @@ model = ["models/fakeram7_128x64.sv"]
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the latch-based clock gate; as Yosys reads it, the gated clock races the registers that feed the AXI domain in simulation"
+
+# OUTLINE, fixed at RTL freeze (Floorplan in the specification)
+[[goal]]
+figure = "die_area_um2"
+max = 102041

@@ -1,10 +1,12 @@
 # FLOORPLAN
 set utilization 60            ;# cells, taps and macros over the core, percent
-# The aspect follows from the area, so that two stacked coalescers, the
-# channels and tlb_banks fill the top's die of height to width 3:2.
+set die_size {71.496 191.448} ;# fixed at RTL freeze, um
+# Before the freeze the outline followed the synthesized area, with the
+# aspect that lets two stacked coalescers, the channels and tlb_banks fill
+# the top's die of height to width 3:2.
 set top_die_ratio 1.5
 set top_channel 8             ;# the top's channel, um
-set partner_width 101.47      ;# tlb_banks die, set by its SRAM columns, um
+set partner_width 101.466     ;# tlb_banks die, set by its SRAM columns, um
 set core_margin 0.54
 set macro_halo 2
 set tap_distance 25

@@ -1,5 +1,6 @@
 # FLOORPLAN
 set utilization 62            ;# cells, taps and macros over the core, percent
+set die_size {101.466 154.776} ;# fixed at RTL freeze, um
 set aspect 1.59               ;# core height over width, 156 / 98
 set core_margin 0.54
 set macro_halo 0.54
