@@ -170,3 +170,33 @@ the stage's report.
      - 0
      - 72,066
      - e0f0768
+   * - rebudget
+     - coalescer (outline at freeze)
+     - final
+     - 9.8
+     - 0.0
+     - 8.5
+     - none real
+     - 0
+     - 8,480
+     - 9c7780a
+   * - rebudget
+     - tlb_banks (outline at freeze)
+     - final
+     - 8.8
+     - 0.0
+     - 8.1
+     - none real
+     - 0
+     - 9,758
+     - 9c7780a
+   * - rebudget
+     - cheviot_tlb (die 260.82 x 391.23)
+     - final
+     - 15.3
+     - 0.0
+     - 10.2
+     - 1 edge, none real
+     - 0
+     - 75,960
+     - 9c7780a
