@@ -156,9 +156,13 @@ $(BUILD)/$1/route/inputs.sha: FORCE $(BUILD)/$1/cts/cts.odb
 	$$(call digest,$$($1_LAYOUT_INPUTS) flow/route.tcl flow/timing.tcl flow/congestion.py $(wildcard tools/hooks/route_*.tcl) \
 	  $(BUILD)/$1/cts/cts.odb,$($1_ROUTE_LIMIT))
 
+# The router writes its congestion report only when some gcell edge is over
+# its adjusted capacity, so an old report is removed first and none means none.
 $(BUILD)/$1/route/final.odb: $(BUILD)/$1/route/inputs.sha
+	@rm -f $(BUILD)/$1/route/congestion.rpt
 	$$(call run_layout,$(BUILD)/$1/route,flow/route.tcl,$(call corner_env,$1) INPUT_DB=$(BUILD)/$1/cts/cts.odb \
 	  OUT_DIR=$(BUILD)/$1/route,$($1_ROUTE_LIMIT))
+	@test -f $(BUILD)/$1/route/congestion.rpt || : > $(BUILD)/$1/route/congestion.rpt
 	@python3 flow/congestion.py --def $(BUILD)/$1/route/global.def --report $(BUILD)/$1/route/congestion.rpt \
 	  --image $(BUILD)/$1/route/congestion.png
 
