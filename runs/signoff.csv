@@ -1,0 +1,34 @@
+name,figure,value
+coalescer,bench_axi_edges,1344
+coalescer,bench_axi_write_ready_in_core_reset_cycles_max,4
+coalescer,bench_conflict_free_accept_pct,100
+coalescer,bench_core_reset_active_cycles_max,4
+coalescer,bench_core_reset_release_cycles_max,4
+coalescer,bench_cycles,3527
+coalescer,bench_fill_before_hit_count,8
+coalescer,bench_four_bank_miss_hit_latency_max_cycles,20
+coalescer,bench_hit_latency_base_cycles,19
+coalescer,bench_hit_latency_max_cycles,19
+coalescer,bench_hit_latency_min_cycles,19
+coalescer,bench_inv_none_response_cycles,2
+coalescer,bench_l2_outstanding_peak,32
+coalescer,bench_l2_requests,893
+coalescer,bench_lost_page_extra_max_cycles,6
+coalescer,bench_parked_miss_wait_cycles,316
+coalescer,bench_shared_lookup_latency_max_cycles,19
+coalescer,bench_split_warp_fills_reordered,3
+coalescer,bench_stream_take_gap_max_cycles,7
+coalescer,bench_vmid_walk_idle_cycles,138
+coalescer,bench_vmid_walk_max_cycles,240
+coalescer,cell_area_um2,8417.89
+coalescer,core_area_um2,13403.7
+coalescer,die_area_um2,13687.8
+coalescer,excepted_endpoints,0
+coalescer,exceptions,1
+coalescer,hold_slack_ns,0.008059
+coalescer,period_ns,0.709
+coalescer,power_mw,10.3678
+coalescer,setup_slack_ns,0.022691
+coalescer,synth_cells,43562
+coalescer,timed_endpoints,56460
+coalescer,wire_length_um,408320
