@@ -14,38 +14,53 @@ block in two flop stages.
 The block is hardened as four instances of one coalescer partition, the
 `tlb_banks` partition and the top `cheviot_tlb`.
 
-![Placed top level](runs/cheviot_tlb_placed.png)
+![Routed top level](runs/cheviot_tlb_routed.png)
 
-**The design is not signed off.** The partitions route, the top stops at global
-route, and no whole run of the sign-off command has been made yet. Every open
-item stands in `signoff/pending` with its figure.
+**The design is not signed off.** The coalescer partition gives SIGNOFF PASS.
+`tlb_banks` and the top do not yet: their open items stand in
+`signoff/pending` with their figures, and the list below sums them up.
 
 ## Targets and results
 
-Figures are from the CI run of commit 32a8ffd (22:50, 7.5 minutes) on this machine (bench, flow
-and floorplan check), unless the row says otherwise. Setup is at SS, hold at FF,
-with extracted wires after routing and estimated wires before it. No figure
-here comes from the sign-off command's timing check yet.
+Flow figures are from the layouts of commit 9c7780a (the frozen outline),
+built on this machine, and the sign-off figures from the whole runs named in
+each row; run records are in `runs/`. Setup is at SS and hold at FF, with
+extracted wires.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +9.7 ps routed | -19.1 ps routed | -72.1 ps after clock tree, not routed |
-| hold WNS | >= 0 ps | +8.8 ps routed | +11.6 ps routed | -2.1 ps after clock tree |
-| router DRC violations | 0 | 0 | 0 | not routed (global route stops, GRT-0116) |
-| cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,049 (16 SRAMs) | 30,826 (2 regfiles) |
-| utilization at placement | 60% / 62% | 64% | 64% | |
-| SLVT share, synthesized | <= 32% | 6.6% | 3.6% | 10.3% |
-| outline height:width | 3:2 | | | 382.9 x 255.3 um (1.50) |
-| channels between partitions | <= 12 um | | | 8.2 to 8.7 um |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, 9c7780a) | +8.8 ps (flow) | +15.3 ps (flow) |
+| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +8.1 ps (flow) | +10.2 ps (flow) |
+| flat timing across the levels | >= 0 ps | | | setup +14.5 ps SS, hold +8.5 ps FF (`make flat-timing`) |
+| coalescer ports after the one rebudget | no negative slack | worst +21.7 ps (rsp_fault hold, FF), all four instances | | |
+| router DRC violations | 0 | 0 | 0 | 0 |
+| cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,119 (16 SRAMs) | 30,826 (2 regfiles) |
+| utilization at placement | 60% / 62% | 59.9% | 61.9% | |
+| SLVT share, routed netlist | <= 32% | 10.8% | 17.7% | 16.9% |
+| outline | 3:2, fixed at RTL freeze | 71.496 x 191.448 um | 101.466 x 154.776 um | 260.82 x 391.23 um, 102,041 um2 |
+| channels between partitions | <= 12 um | | | 8.2 um |
+| clock skew between levels | within 30 ps | +0.5 to +2.6 ps SS, +7.0 to +8.7 ps FF | +6.3 ps SS, -6.0 ps FF | reference |
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
-| testbench runs | all pass | 9 of 9 | 9 of 9 | 9 of 9 |
-| scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 | 4 | 4 |
-| static IR drop | 0.8% / 0.8% / 1.2% | not run | not run | not run |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | not run | not run | not run |
+| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | | |
+| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off) | 10% / 15% (open) | error (open) |
+| scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
+| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | | |
+| equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-2.rst) | FAIL | not yet |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
-(231,123 synthesized). The specification's sizes table gives the sweep.
+(231,193 synthesized). The specification's sizes table gives the sweep.
+
+## Open items
+
+- `tlb_banks`: the testbench catches too few mutants of the bank state
+  (victim choice, pseudo-LRU, per-bank valid clears).
+- Top: the mutants check stops because one testbench run fails on the RTL as
+  Yosys reads it; the 2,284 quadrant ports land on coalescer pins at the die
+  edge, where no top-level buffer fits; the top's IR analysis with partition
+  power is not yet seen in a run.
+- Testbench survivors of the coalescer mutants (12 and 28).
 
 ## Documents
 
@@ -62,17 +77,20 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff lock`, the reference model's own test, the testbench and its
 mutants at every level by `signoff run --only lock,design,bench,mutants`, the
-layout flow at full size (partitions through routing, the top through its clock
-tree until it first routes), the flow check (`scripts/check_flow.py`),
-`signoff run --early` on each level's placed DEF, and the floorplan check.
-`make model` runs the protocol models (outside CI, with the Debian package
-rumur). `make signoff` builds every level and runs the whole sign-off.
+layout flow at full size through routing and the GDS merge at every level,
+the flow check (`scripts/check_flow.py`), `signoff run --early` on each
+level's placed DEF, the floorplan check, and the project's own checks of the
+routed layouts: layout targets (`make targets`), scan shift and four-state
+reset simulations (`make scan-sim reset-sim`), flat timing (`make
+flat-timing`) and the equivalence of each routed netlist with its RTL (`make
+equiv`). Each own check also runs on a bad input and must fail there. `make
+model` runs the protocol models (outside CI, with the Debian package rumur).
+`make signoff` builds every level and runs the whole sign-off and the own
+checks.
 
 The sign-off tool is the machine's `signoff` command (version 1.6d). Only its
-SIGNOFF PASS signs a level off. The project's own checks cover what it does not
-measure: the floorplan check (`scripts/check_floorplan.py`), the flow check,
-and, still to be written, flat timing across the levels, the scan shift simulation and the
-four-state reset simulation.
+SIGNOFF PASS signs a level off. The project's own checks cover what it does
+not measure, as listed above.
 
 The synthesis, layout, simulation and equivalence tools, their versions and
 which step each runs are in `tools/README.rst`. Everything that names them is in
