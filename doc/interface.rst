@@ -209,6 +209,9 @@ at a time.
    * - ``axi_rready``
      - in
 
+Every AXI response is OKAY, so ``axi_bresp`` and ``axi_rresp`` are always 0.
+Registers are 32-bit words, and address bits 1:0 are ignored.
+
 Load-return bus
 ~~~~~~~~~~~~~~~
 

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -7,7 +8,10 @@ import pya
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# The reader takes a relative LEF path from the DEF's folder. A block whose
+# LEF it missed was placed without its size, so a mirrored copy landed one
+# block width away from its place.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 # DEF

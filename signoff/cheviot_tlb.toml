@@ -16,9 +16,31 @@ sdc = ["constraints/cheviot_tlb.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_coal0/scan_in*", "u_coal1/scan_in*", "u_coal2/scan_in*", "u_coal3/scan_in*", "u_tlb/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched after the first placement"
+reason = "scan chains are stitched after the first placement, and each partition chain starts at one of the top's flops"
+
+# STRUCTURE AND CROSSINGS
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI response is OKAY (Interface, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored (Interface, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rsp_entry[33]", "l2_rsp_entry[34]", "l2_rsp_entry[35]", "l2_rsp_entry[36]", "l2_rsp_entry[37]", "l2_rsp_entry[38]", "l2_rsp_entry[39]", "l2_rsp_entry[40]", "l2_rsp_entry[41]", "l2_rsp_entry[42]", "l2_rsp_entry[43]", "l2_rsp_entry[44]", "l2_rsp_entry[45]", "l2_rsp_entry[46]", "l2_rsp_entry[47]", "l2_rsp_entry[48]", "l2_rsp_entry[49]", "l2_rsp_entry[50]", "l2_rsp_entry[51]", "l2_rsp_entry[52]", "l2_rsp_entry[53]", "l2_rsp_entry[54]", "l2_rsp_entry[55]", "l2_rsp_entry[56]", "l2_rsp_entry[57]", "l2_rsp_entry[58]", "l2_rsp_entry[59]", "l2_rsp_entry[60]", "l2_rsp_entry[61]", "l2_rsp_entry[62]", "l2_rsp_entry[63]"]
+reason = "bits 63:33 of the L2 TLB entry are ignored (Interface, L2 TLB link)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+reason = "the core reset is asynchronous at the port and enters the two-flop synchronizer u_core_reset_sync"
 
 [[macro]]
 name = "coalescer"
