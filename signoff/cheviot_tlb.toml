@@ -16,9 +16,9 @@ sdc = ["constraints/cheviot_tlb.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_coal0/scan_in*", "u_coal1/scan_in*", "u_coal2/scan_in*", "u_coal3/scan_in*", "u_tlb/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first placement, and each partition chain starts at one of the top's flops"
+reason = "scan chains are stitched after the first placement"
 
 # STRUCTURE AND CROSSINGS
 [[allow]]
