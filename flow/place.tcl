@@ -51,7 +51,7 @@ if {[llength $abutted]} {
 set untouched 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set port_box [$bterm getBBox]
