@@ -200,3 +200,13 @@ the stage's report.
      - 0
      - 75,960
      - 9c7780a
+   * - top-signoff-1
+     - cheviot_tlb (supply nets not untouched)
+     - final
+     - 0.3
+     - 0.0
+     - 9.3
+     - 3 edges, none real
+     - 0
+     - 75,960
+     - f5e93f0
