@@ -208,5 +208,5 @@ the stage's report.
      - 9.3
      - 3 edges, none real
      - 0
-     - 75,960
+     - 75,941
      - f5e93f0
