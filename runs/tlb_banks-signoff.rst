@@ -5,7 +5,7 @@ Two whole runs were made on the routed tlb_banks at the frozen outline
 (layouts of 9c7780a, the same DEF and GDS, byte for byte, in both). Neither
 gives a complete verdict.
 
-The first (started 02:20, 37 minutes) read a working copy of the testbench
+The first (37 minutes) read a working copy of the testbench
 that was being changed at the time, so its bench, coverage, mutants and
 gatesim figures do not stand for the committed bench. It ended::
 
@@ -22,7 +22,7 @@ The clocks item failed only on its stale pending row: the SRAM clock pins
 now arrive within the bound, and the row is removed. Its drc, sdc,
 constrained and exceptions checks passed.
 
-The second (started 03:27 from a clean worktree at f5e93f0, so with the
+The second (from a clean worktree at f5e93f0, so with the
 committed testbench) was killed by the machine's out-of-memory handler after
 35 minutes, while other runs shared the machine (a python3 process of 33 GB).
 Before that, 22 checks had passed, among them bench (12 of 12), coverage,
