@@ -67,46 +67,6 @@ if {[file exists $hook]} {
   source $hook
 }
 
-# PORTS ON PARTITION PINS
-# A port that lies on a partition pin at the die edge joins it by overlap
-# and gets no wire from the router, so its net would carry no parasitics.
-# Each such net takes one wire along the port's own shape, inside it.
-set stubs 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  set on_partition 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && ![string match fake* [$master getName]]} {
-      set on_partition 1
-    }
-  }
-  if {!$on_partition || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set layer [$box getTechLayer]
-  set half [expr {[$layer getWidth] / 2}]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  $encoder newPath $layer ROUTED
-  if {[$box getDX] >= [$box getDY]} {
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $encoder addPoint [expr {[$box xMin] + $half}] $y
-    $encoder addPoint [expr {[$box xMax] - $half}] $y
-  } else {
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    $encoder addPoint $x [expr {[$box yMin] + $half}]
-    $encoder addPoint $x [expr {[$box yMax] - $half}]
-  }
-  $encoder end
-  incr stubs
-}
-puts "$stubs port nets on partition pins take a wire along their port"
-
 # FILL
 filler_placement $fill_cells
 global_connect
