@@ -29,8 +29,8 @@ extracted wires.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, 9c7780a) | +8.8 ps (flow) | +15.3 ps (flow) |
-| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +8.1 ps (flow) | +10.2 ps (flow) |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, 9c7780a) | +8.8 ps (flow); slack check passes (sign-off, f5e93f0) | +0.3 ps (flow); -2.5 ps (sign-off slack check, f5e93f0) |
+| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +8.1 ps (flow) | +9.3 ps (flow) |
 | flat timing across the levels | >= 0 ps | | | setup +14.5 ps SS, hold +8.5 ps FF (`make flat-timing`) |
 | coalescer ports after the one rebudget | no negative slack | worst +21.7 ps (rsp_fault hold, FF), all four instances | | |
 | router DRC violations | 0 | 0 | 0 | 0 |
@@ -42,12 +42,12 @@ extracted wires.
 | clock skew between levels | within 30 ps | +0.5 to +2.6 ps SS, +7.0 to +8.7 ps FF | +6.3 ps SS, -6.0 ps FF | reference |
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
-| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | | |
+| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | passes (sign-off) | |
 | mutants caught | 85% / 70% control | 93.3% / 100% (sign-off) | 10% / 15% (open) | error (open) |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
 | static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | | |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-2.rst) | FAIL | not yet |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-2.rst) | not complete (runs/tlb_banks-signoff.rst) | FAIL (runs/top-signoff-1.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,193 synthesized). The specification's sizes table gives the sweep.
@@ -56,10 +56,15 @@ extracted wires.
 
 - `tlb_banks`: the testbench catches too few mutants of the bank state
   (victim choice, pseudo-LRU, per-bank valid clears).
-- Top: the mutants check stops because one testbench run fails on the RTL as
-  Yosys reads it; the 2,284 quadrant ports land on coalescer pins at the die
-  edge, where no top-level buffer fits; the top's IR analysis with partition
-  power is not yet seen in a run.
+- Top: one setup path misses by 2.5 ps at SS in the sign-off timing; the
+  mutants check stops because one testbench run fails on the RTL as Yosys
+  reads it; the 2,284 quadrant ports land on coalescer pins at the die edge,
+  where no top-level buffer fits and no wire is drawn, so the command finds
+  them unbuffered and without parasitics (listed as faults of the command);
+  the partition scan_in pins fed by the top's chain-end flops fail its
+  register comparison for the same kind of reason; the top's IR analysis
+  with partition power is not yet seen in a run.
+- `tlb_banks` has no complete whole run with the committed testbench.
 - Testbench survivors of the coalescer mutants (12 and 28).
 
 ## Documents
