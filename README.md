@@ -47,7 +47,7 @@ extracted wires.
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
 | static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | | |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-2.rst) | not complete (runs/tlb_banks-signoff.rst) | FAIL (runs/top-signoff-1.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-2.rst) | not complete (runs/tlb_banks-signoff.rst) | not signed off: slack, rtl, mutants and the tool: items open (runs/top-signoff-2.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,193 synthesized). The specification's sizes table gives the sweep.
