@@ -372,7 +372,15 @@ cycle.
      - ppn
 
 A fill writes the lowest-numbered invalid way of the set, else the pseudo-LRU
-victim, and only that way is enabled. The macro has no write mask, so the whole
+victim, and only that way is enabled.
+
+The tree has three bits a set. The root chooses between ways 0 and 1 (0) and
+ways 2 and 3 (1), the left child between ways 0 (0) and 1 (1), and the right
+child between ways 2 (0) and 3 (1). A fill or a hit of a way turns the root and
+that way's child away from it. Invalidations and resets leave the tree alone
+apart from the core reset, which sets every bit to 0. Each bit is written by a
+fill before a set can first be full, so the reset value is never seen at the
+ports. The macro has no write mask, so the whole
 word is written. A fill updates the pseudo-LRU at its write. A hit updates it one
 cycle after B18, which keeps the update off the SRAM read path. A fill in the
 cycle after a hit to the same set therefore picks its victim without that hit.
