@@ -376,7 +376,7 @@ Requests that meet
    * - a miss and a fill on one page
      - the miss joins the pending request, or is answered from the filled translation; never a second L2 request while the first is pending
    * - several passes of one quadrant missing on one page
-     - the first waits for the L2 request; each later one is reported by its own fill response after the first's, from the same translation, in any order among themselves
+     - each is reported by its own fill response, in any order, with the translation of the pending L2 request or of a later one; a later pass can be reported before an earlier one, because a parked pass may find that a newer miss has taken the entry freed for the page
    * - an invalidation and a pending miss on its page
      - the waiting lanes get the L2 translation; it is not installed; later passes request it again
    * - an invalidation and a later lookup of its page
