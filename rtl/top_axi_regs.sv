@@ -83,9 +83,13 @@ module top_axi_regs (
     if (!reset_n) begin
       vmid_enable <= '0;
     end else if (write_taken && write_enable_reg) begin
-      for (int b = 0; b < 4; b++) begin
-        if (wstrb[b]) begin
-          vmid_enable[32 * write_index[2:0] + 8 * b +: 8] <= wdata[8 * b +: 8];
+      // Constant part-selects only: the variable base was read by one front
+      // end as a signed offset, which wrote byte 0 of VMID_ENABLE0 alone.
+      for (int n = 0; n < 8; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (write_index[2:0] == 3'(n) && wstrb[b]) begin
+            vmid_enable[32 * n + 8 * b +: 8] <= wdata[8 * b +: 8];
+          end
         end
       end
     end
