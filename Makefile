@@ -39,13 +39,13 @@ check: place
 	python3 scripts/check_floorplan.py
 	$(MAKE) check-floorplan-test
 
-# Every level runs through routing and the GDS merge.
+# Every level runs through routing, the ECO on the routed database and the GDS merge.
 ci-flow: final-coalescer final-tlb_banks final-cheviot_tlb
 
 flow-check: ci-flow
-	python3 scripts/check_flow.py --level coalescer --stage route
-	python3 scripts/check_flow.py --level tlb_banks --stage route
-	python3 scripts/check_flow.py --level cheviot_tlb --stage route
+	python3 scripts/check_flow.py --level coalescer --stage eco
+	python3 scripts/check_flow.py --level tlb_banks --stage eco
+	python3 scripts/check_flow.py --level cheviot_tlb --stage eco
 	@if python3 scripts/check_flow.py --level coalescer --stage route --build tests/cases/check_flow_bad \
 	    --pending tests/cases/check_flow_bad/pending > $(BUILD)/check_flow_bad.log 2>&1; then \
 	  echo "check_flow.py passed a bad layout"; exit 1; \

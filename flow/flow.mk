@@ -66,7 +66,7 @@ cheviot_tlb_ROUTE_LIMIT := 2700
 FLOW_SCRIPTS := flow/load.tcl flow/scan_enable.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route final flow FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final flow FORCE
 
 # Writes to $@ the digest of the files $1 and the words $2, and leaves $@
 # alone while it stays the same, so that a stage is redone only when the
@@ -168,46 +168,57 @@ $(BUILD)/$1/route/final.odb: $(BUILD)/$1/route/inputs.sha
 
 $(BUILD)/$1/route/final.def $(BUILD)/$1/route/final.spef: $(BUILD)/$1/route/final.odb
 
+# ECO ON THE ROUTED DATABASE
+$(BUILD)/$1/eco/inputs.sha: FORCE $(BUILD)/$1/route/final.odb
+	$$(call digest,$$($1_LAYOUT_INPUTS) flow/eco.tcl flow/timing.tcl tools/hooks/eco_repair.tcl \
+	  $(BUILD)/$1/route/final.odb $(BUILD)/$1/route/final.spef $(BUILD)/$1/route/drc.rpt,$($1_ROUTE_LIMIT))
+
+$(BUILD)/$1/eco/final.odb: $(BUILD)/$1/eco/inputs.sha
+	$$(call run_layout,$(BUILD)/$1/eco,flow/eco.tcl,$(call corner_env,$1) INPUT_DB=$(BUILD)/$1/route/final.odb \
+	  SPEF=$(BUILD)/$1/route/final.spef ROUTE_DRC=$(BUILD)/$1/route/drc.rpt OUT_DIR=$(BUILD)/$1/eco,$($1_ROUTE_LIMIT))
+
+$(BUILD)/$1/eco/final.def $(BUILD)/$1/eco/final.spef $(BUILD)/$1/eco/final.v: $(BUILD)/$1/eco/final.odb
+
 # GDS AND PICTURE
-$(BUILD)/$1/final/inputs.sha: FORCE $(BUILD)/$1/route/final.def $$($1_GDS)
+$(BUILD)/$1/final/inputs.sha: FORCE $(BUILD)/$1/eco/final.def $$($1_GDS)
 	$$(call digest,flow/gds.py flow/picture.tcl $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS) \
-	  $(BUILD)/$1/route/final.def $$($1_GDS),$(GDS_ALLOW_EMPTY))
+	  $(BUILD)/$1/eco/final.def $$($1_GDS),$(GDS_ALLOW_EMPTY))
 
 $(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/inputs.sha
 	@mkdir -p $(BUILD)/$1/final
 	@echo "gds in $(BUILD)/$1/final"
-	@klayout -zz -rd top=$1 -rd def_file=$(BUILD)/$1/route/final.def -rd out=$(BUILD)/$1/final/$1.tmp.gds \
+	@klayout -zz -rd top=$1 -rd def_file=$(BUILD)/$1/eco/final.def -rd out=$(BUILD)/$1/final/$1.tmp.gds \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$($1_MACROS),$(LEF_DIR)/$m.lef) $(foreach b,$($1_BLOCKS),$(BUILD)/$b/views/$b.lef)" \
 	  -rd gds="$(CELL_GDS) $$($1_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -r flow/gds.py > $(BUILD)/$1/final/gds.log 2>&1 || (tail -20 $(BUILD)/$1/final/gds.log; exit 1)
 	@mv $(BUILD)/$1/final/$1.tmp.gds $$@
-	$$(call run_picture,$(BUILD)/$1/final,flow/picture.tcl,$(call layout_env,$1) DEF=$(BUILD)/$1/route/final.def \
+	$$(call run_picture,$(BUILD)/$1/final,flow/picture.tcl,$(call layout_env,$1) DEF=$(BUILD)/$1/eco/final.def \
 	  IMAGE=$(BUILD)/$1/final/$1.png)
 
 # VIEWS OF A PARTITION FOR THE TOP
 # Each corner is written in a session of its own, since with several
 # corners loaded every view takes the slow clock-to-output. The SDC leaves out
 # the driving cell, which the model would count into every arc.
-$(BUILD)/$1/views/inputs.sha: FORCE $(BUILD)/$1/route/final.odb
-	$$(call digest,$$($1_LAYOUT_INPUTS) $(TYPICAL_LIB_FILES) flow/views.tcl $(BUILD)/$1/route/final.odb $(BUILD)/$1/route/final.spef,)
+$(BUILD)/$1/views/inputs.sha: FORCE $(BUILD)/$1/eco/final.odb
+	$$(call digest,$$($1_LAYOUT_INPUTS) $(TYPICAL_LIB_FILES) flow/views.tcl $(BUILD)/$1/eco/final.odb $(BUILD)/$1/eco/final.spef,)
 
 $(BUILD)/$1/views/$1.lef: $(BUILD)/$1/views/inputs.sha
 	@mkdir -p $(BUILD)/$1/views
 	@grep -v '^set_driving_cell' constraints/$1.func.sdc > $(BUILD)/$1/views/views.sdc
 	$$(call run_layout,$(BUILD)/$1/views/slow,flow/views.tcl,$(call layout_env,$1) SDC=$(BUILD)/$1/views/views.sdc \
-	  INPUT_DB=$(BUILD)/$1/route/final.odb SPEF=$(BUILD)/$1/route/final.spef OUT_DIR=$(BUILD)/$1/views \
+	  INPUT_DB=$(BUILD)/$1/eco/final.odb SPEF=$(BUILD)/$1/eco/final.spef OUT_DIR=$(BUILD)/$1/views \
 	  VIEW=$1 WRITE_LEF=1)
 	$$(call run_layout,$(BUILD)/$1/views/typical,flow/views.tcl,$(call layout_env,$1) SDC=$(BUILD)/$1/views/views.sdc \
 	  LIB_FILES="$(TYPICAL_LIB_FILES) $(foreach m,$($1_MACROS),$(LIB_DIR)/$m.lib)" \
-	  INPUT_DB=$(BUILD)/$1/route/final.odb SPEF=$(BUILD)/$1/route/final.spef OUT_DIR=$(BUILD)/$1/views VIEW=$1_typical)
+	  INPUT_DB=$(BUILD)/$1/eco/final.odb SPEF=$(BUILD)/$1/eco/final.spef OUT_DIR=$(BUILD)/$1/views VIEW=$1_typical)
 	$$(call run_layout,$(BUILD)/$1/views/fast,flow/views.tcl,$(call layout_env,$1) SDC=$(BUILD)/$1/views/views.sdc \
 	  LIB_FILES="$(FAST_LIB_FILES) $(foreach m,$($1_MACROS),$(LIB_DIR)/$m.lib)" \
-	  INPUT_DB=$(BUILD)/$1/route/final.odb SPEF=$(BUILD)/$1/route/final.spef OUT_DIR=$(BUILD)/$1/views VIEW=$1_fast)
+	  INPUT_DB=$(BUILD)/$1/eco/final.odb SPEF=$(BUILD)/$1/eco/final.spef OUT_DIR=$(BUILD)/$1/views VIEW=$1_fast)
 
 $(BUILD)/$1/views/$1.lib $(BUILD)/$1/views/$1_typical.lib $(BUILD)/$1/views/$1_fast.lib: $(BUILD)/$1/views/$1.lef
 
-.PHONY: synth-$1 floorplan-$1 pdn-$1 scan-$1 place-$1 cts-$1 route-$1 final-$1 flow-$1 views-$1
+.PHONY: synth-$1 floorplan-$1 pdn-$1 scan-$1 place-$1 cts-$1 route-$1 eco-$1 final-$1 flow-$1 views-$1
 synth-$1: $(BUILD)/$1/synth/netlist.v
 floorplan-$1: $(BUILD)/$1/floorplan/floorplan.odb
 pdn-$1: $(BUILD)/$1/pdn/pdn.odb
@@ -215,6 +226,7 @@ scan-$1: $(BUILD)/$1/scan/scan.odb
 place-$1: $(BUILD)/$1/place/placed.odb
 cts-$1: $(BUILD)/$1/cts/cts.odb
 route-$1: $(BUILD)/$1/route/final.odb
+eco-$1: $(BUILD)/$1/eco/final.odb
 final-$1: $(BUILD)/$1/final/$1.gds $(if $(filter $1,$(PARTITIONS)),$(BUILD)/$1/views/$1.lef)
 flow-$1: final-$1
 views-$1: $(BUILD)/$1/views/$1.lef
@@ -229,6 +241,7 @@ scan: $(foreach level,$(LEVELS),scan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 cts: $(foreach level,$(LEVELS),cts-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
+eco: $(foreach level,$(LEVELS),eco-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 flow: final
 

@@ -113,7 +113,7 @@ def abutted(def_path, names, build):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--stage", choices=["cts", "route"], required=True)
+    parser.add_argument("--stage", choices=["cts", "route", "eco"], required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -132,7 +132,7 @@ def main():
                 else:
                     failures.append(f"{kind} slack at {corner} is {slack:.1f} ps")
 
-    if args.stage == "route":
+    if args.stage in ("route", "eco"):
         violations = count_violations(folder / "drc.rpt")
         if violations and not listed(keys, args.level, "routing"):
             failures.append(f"{violations} router violations")

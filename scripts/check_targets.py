@@ -268,7 +268,7 @@ def last_stage(build, level, candidates):
 def check_slvt(build, levels):
     results = []
     for level in levels:
-        path = last_stage(build, level, ["route/final.v", "cts/cts.def", "place/placed.def", "synth/netlist.v"])
+        path = last_stage(build, level, ["eco/final.v", "route/final.v", "cts/cts.def", "place/placed.def", "synth/netlist.v"])
         if path.suffix == ".v":
             masters = verilog_masters(path)
         else:
@@ -324,7 +324,7 @@ def check_utilization(build, levels, sizes):
         target = UTILIZATION_TARGETS[level]
         print(f"  {level:12} {utilization:5.1f}%  target {target:.0f}%, standard cells {cell_area:,.1f} um2 "
               f"and memories {macro_area:,.1f} um2 over a core of {core_area:,.1f} um2, from {path}")
-        routed = Path(build) / level / "route" / "final.def"
+        routed = Path(build) / level / "eco" / "final.def"
         if routed.exists():
             print(f"  {'':12} {utilization_of(routed, sizes)[0]:5.1f}%  after routing, from {routed}")
         if utilization > target + UTILIZATION_ROUNDING:
@@ -352,7 +352,7 @@ def placed_box(size, placed, units):
 
 
 def check_channels(build, sizes):
-    path = last_stage(build, TOP, ["route/final.def", "cts/cts.def", "place/placed.def"])
+    path = last_stage(build, TOP, ["eco/final.def", "route/final.def", "cts/cts.def", "place/placed.def"])
     header = def_header(path)
     units = header["units"]
     rows = row_boxes(header, path)

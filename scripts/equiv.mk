@@ -10,8 +10,8 @@ EQUIV_CLOCKS := clk
 .NOTPARALLEL: equiv
 equiv: $(addprefix equiv-,$(LEVELS))
 
-# The router writes the netlist beside its database.
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/route/final.v: $(BUILD)/$(level)/route/final.odb))
+# The ECO stage writes the netlist beside its database.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/eco/final.v: $(BUILD)/$(level)/eco/final.odb))
 
 # Environment of the flow's synthesis of level $1, which must stay as in
 # flow/flow.mk, or the netlists will differ.
@@ -45,9 +45,9 @@ define equiv_prepare
 endef
 
 # PROOF OF EACH LEVEL
-$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth/netlist.v $(BUILD)/%/route/final.v scripts/netlist_copy.py
-	@echo "equivalence of $(BUILD)/$*/route/final.v with the RTL of $*"
-	$(call equiv_prepare,$*,$(EQUIV)/$*,$(BUILD)/$*/route/final.v)
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth/netlist.v $(BUILD)/%/eco/final.v scripts/netlist_copy.py
+	@echo "equivalence of $(BUILD)/$*/eco/final.v with the RTL of $*"
+	$(call equiv_prepare,$*,$(EQUIV)/$*,$(BUILD)/$*/eco/final.v)
 	$(call run_equiv,$(EQUIV)/$*,job.yaml,0,$(EQUIV_BUDGET))
 
 # CHECK ON A CHANGED NETLIST
@@ -56,10 +56,10 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth/netlist.v $(BUILD)/%/ro
 EQUIV_TEST_LEVEL := tlb_banks
 EQUIV_TEST_CHANGE := tests/cases/equiv_gate_change.txt
 
-equiv-test: $(BUILD)/$(EQUIV_TEST_LEVEL)/synth/netlist.v $(BUILD)/$(EQUIV_TEST_LEVEL)/route/final.v \
+equiv-test: $(BUILD)/$(EQUIV_TEST_LEVEL)/synth/netlist.v $(BUILD)/$(EQUIV_TEST_LEVEL)/eco/final.v \
   scripts/netlist_copy.py $(EQUIV_TEST_CHANGE)
-	@echo "equivalence of $(BUILD)/$(EQUIV_TEST_LEVEL)/route/final.v, changed as $(EQUIV_TEST_CHANGE) says, with the RTL"
-	$(call equiv_prepare,$(EQUIV_TEST_LEVEL),$(EQUIV)/test,$(BUILD)/$(EQUIV_TEST_LEVEL)/route/final.v,\
+	@echo "equivalence of $(BUILD)/$(EQUIV_TEST_LEVEL)/eco/final.v, changed as $(EQUIV_TEST_CHANGE) says, with the RTL"
+	$(call equiv_prepare,$(EQUIV_TEST_LEVEL),$(EQUIV)/test,$(BUILD)/$(EQUIV_TEST_LEVEL)/eco/final.v,\
 	  --change-cell $(strip $(file <$(EQUIV_TEST_CHANGE))))
 	$(call run_equiv,$(EQUIV)/test,job.yaml,1,$(EQUIV_BUDGET))
 	@echo "the equivalence check rejects the changed netlist, as it should"

@@ -3,15 +3,15 @@ FLAT_DIR := $(BUILD)/flat_timing
 FLAT_TOP := cheviot_tlb
 FLAT_MACROS := $(sort $(foreach level,$(LEVELS),$($(level)_MACROS)))
 FLAT_PORT_INSTANCES := u_coal0 u_coal1 u_coal2 u_coal3
-FLAT_SPEFS := $(foreach instance,$(FLAT_PORT_INSTANCES),$(instance) $(BUILD)/coalescer/route/final.spef) \
-  u_tlb $(BUILD)/tlb_banks/route/final.spef
-FLAT_NETLISTS := $(foreach level,$(PARTITIONS) $(FLAT_TOP),$(BUILD)/$(level)/route/final.v)
+FLAT_SPEFS := $(foreach instance,$(FLAT_PORT_INSTANCES),$(instance) $(BUILD)/coalescer/eco/final.spef) \
+  u_tlb $(BUILD)/tlb_banks/eco/final.spef
+FLAT_NETLISTS := $(foreach level,$(PARTITIONS) $(FLAT_TOP),$(BUILD)/$(level)/eco/final.v)
 FLAT_TABLE := runs/flat-timing-ports.rst
 
 # Environment of a corner: $1 standard-cell Liberty, $2 corner name, $3 folder.
 flat_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(foreach m,$(FLAT_MACROS),$(LEF_DIR)/$m.lef)" \
   LIB_FILES="$1 $(foreach m,$(FLAT_MACROS),$(LIB_DIR)/$m.lib)" CORNER=$2 OUT_DIR=$3 \
-  TOP=$(FLAT_TOP) NETLISTS="$(FLAT_NETLISTS)" SPEFS="$(FLAT_SPEFS)" TOP_SPEF=$(BUILD)/$(FLAT_TOP)/route/final.spef \
+  TOP=$(FLAT_TOP) NETLISTS="$(FLAT_NETLISTS)" SPEFS="$(FLAT_SPEFS)" TOP_SPEF=$(BUILD)/$(FLAT_TOP)/eco/final.spef \
   SDC=constraints/$(FLAT_TOP).func.sdc PARTITION_SDCS="$(foreach level,$(PARTITIONS),constraints/$(level).func.sdc)" \
   PORT_INSTANCES="$(FLAT_PORT_INSTANCES)" PENDING=signoff/pending
 
@@ -21,7 +21,7 @@ flat_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(foreach m
 $(FLAT_NETLISTS): %/final.v: %/final.odb ;
 
 # Both corners run even when the first fails, so that the table shows both.
-flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/final.spef) $(FLAT_NETLISTS)
+flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco/final.spef) $(FLAT_NETLISTS)
 	@rm -rf $(FLAT_DIR)/SS $(FLAT_DIR)/FF
 	@status=0; \
 	echo "flat timing at SS in $(FLAT_DIR)/SS"; \

@@ -22,20 +22,20 @@ define gatesim_rules
 .PHONY: scan-sim-$1 reset-sim-$1
 
 scan-sim-$1: gatesim-cells
-	@python3 scripts/gatesim.py scan-setup --netlist $(BUILD)/$1/route/final.v \
-	  $(foreach block,$($1_BLOCKS),--block $(block)=$(BUILD)/$(block)/route/final.v) \
+	@python3 scripts/gatesim.py scan-setup --netlist $(BUILD)/$1/eco/final.v \
+	  $(foreach block,$($1_BLOCKS),--block $(block)=$(BUILD)/$(block)/eco/final.v) \
 	  $(foreach level,$1 $($1_BLOCKS),--stitching $(level)=$(BUILD)/$(level)/scan/log.txt) \
 	  --sdc constraints/$1.shift.sdc --kit $(GATESIM_KIT) --out $(GATESIM)/$1/scan
-	$$(call run_gatesim,$(GATESIM)/$1/scan,scan_shift_tb,tb/scan_shift_tb.sv $(BUILD)/$1/route/final.v \
-	  $(foreach block,$($1_BLOCKS),$(BUILD)/$(block)/route/final.v) $(GATESIM_MACROS),$(GATESIM)/$1/scan/parameters.txt, \
+	$$(call run_gatesim,$(GATESIM)/$1/scan,scan_shift_tb,tb/scan_shift_tb.sv $(BUILD)/$1/eco/final.v \
+	  $(foreach block,$($1_BLOCKS),$(BUILD)/$(block)/eco/final.v) $(GATESIM_MACROS),$(GATESIM)/$1/scan/parameters.txt, \
 	  +shift_log=$(GATESIM)/$1/scan/shift.txt,$(GATESIM_CELLS))
 	@$$(call gatesim_report,scan,$(GATESIM)/$1/scan)
 
 reset-sim-$1: gatesim-cells
-	@python3 scripts/gatesim.py reset-setup --level $1 --netlist $(BUILD)/$1/route/final.v \
-	  $(foreach block,$($1_BLOCKS),--block $(block)=$(BUILD)/$(block)/route/final.v) --out $(GATESIM)/$1/reset
-	$$(call run_gatesim,$(GATESIM)/$1/reset,reset_x_tb,tb/reset_x_tb.sv $(BUILD)/$1/route/final.v \
-	  $(foreach block,$($1_BLOCKS),$(BUILD)/$(block)/route/final.v) $(GATESIM_MACROS),$(GATESIM)/$1/reset/parameters.txt, \
+	@python3 scripts/gatesim.py reset-setup --level $1 --netlist $(BUILD)/$1/eco/final.v \
+	  $(foreach block,$($1_BLOCKS),--block $(block)=$(BUILD)/$(block)/eco/final.v) --out $(GATESIM)/$1/reset
+	$$(call run_gatesim,$(GATESIM)/$1/reset,reset_x_tb,tb/reset_x_tb.sv $(BUILD)/$1/eco/final.v \
+	  $(foreach block,$($1_BLOCKS),$(BUILD)/$(block)/eco/final.v) $(GATESIM_MACROS),$(GATESIM)/$1/reset/parameters.txt, \
 	  +output_log=$(GATESIM)/$1/reset/outputs.txt,$(GATESIM_CELLS))
 	@$$(call gatesim_report,reset,$(GATESIM)/$1/reset)
 endef
@@ -55,7 +55,7 @@ reset-sim-rtl: gatesim-cells
 GATESIM_TESTS := $(GATESIM)/tests
 
 scan-sim-test: gatesim-cells
-	@python3 scripts/gatesim.py damage --case tests/cases/scan_sim_cut_chain.json --netlist $(BUILD)/coalescer/route/final.v \
+	@python3 scripts/gatesim.py damage --case tests/cases/scan_sim_cut_chain.json --netlist $(BUILD)/coalescer/eco/final.v \
 	  --kit $(GATESIM_KIT) --out $(GATESIM_TESTS)/scan/coalescer.v
 	@python3 scripts/gatesim.py scan-setup --netlist $(GATESIM_TESTS)/scan/coalescer.v \
 	  --stitching coalescer=$(BUILD)/coalescer/scan/log.txt --sdc constraints/coalescer.shift.sdc --kit $(GATESIM_KIT) \
@@ -68,7 +68,7 @@ scan-sim-test: gatesim-cells
 	@python3 scripts/gatesim.py expect --case tests/cases/scan_sim_cut_chain.json --report $(GATESIM_TESTS)/scan/report.txt
 
 reset-sim-test: gatesim-cells
-	@python3 scripts/gatesim.py damage --case tests/cases/reset_sim_no_reset.json --netlist $(BUILD)/coalescer/route/final.v \
+	@python3 scripts/gatesim.py damage --case tests/cases/reset_sim_no_reset.json --netlist $(BUILD)/coalescer/eco/final.v \
 	  --kit $(GATESIM_KIT) --out $(GATESIM_TESTS)/reset/coalescer.v
 	@python3 scripts/gatesim.py reset-setup --level coalescer --netlist $(GATESIM_TESTS)/reset/coalescer.v \
 	  --out $(GATESIM_TESTS)/reset

@@ -8,9 +8,9 @@ TARGETS_CASES := tests/cases/check_targets
 targets: targets-clock
 	python3 scripts/check_targets.py --build $(BUILD) --clocks $(TARGETS_DIR)/clocks
 
-# The top's last database, routed or else after its clock tree.
-targets_top_db = $(firstword $(wildcard $(BUILD)/cheviot_tlb/route/final.odb) $(BUILD)/cheviot_tlb/cts/cts.odb)
-targets_top_spef = $(if $(findstring /route/,$(targets_top_db)),$(BUILD)/cheviot_tlb/route/final.spef)
+# The top's last database, after the routed ECO or else after its clock tree.
+targets_top_db = $(firstword $(wildcard $(BUILD)/cheviot_tlb/eco/final.odb) $(BUILD)/cheviot_tlb/cts/cts.odb)
+targets_top_spef = $(if $(findstring /eco/,$(targets_top_db)),$(BUILD)/cheviot_tlb/eco/final.spef)
 targets_clock_env = $(call layout_env,cheviot_tlb) INPUT_DB=$(targets_top_db) SPEF=$(targets_top_spef) \
   PARTITIONS="$(PARTITIONS)"
 

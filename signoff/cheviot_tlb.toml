@@ -3,7 +3,7 @@ design = "designs/cheviot_tlb.json"
 
 [files]
 synth = "build/cheviot_tlb/synth/netlist.v"
-def = "build/cheviot_tlb/route/final.def"
+def = "build/cheviot_tlb/eco/final.def"
 gds = "build/cheviot_tlb/final/cheviot_tlb.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/coalescer.json"
 
 [files]
 synth = "build/coalescer/synth/netlist.v"
-def = "build/coalescer/route/final.def"
+def = "build/coalescer/eco/final.def"
 gds = "build/coalescer/final/coalescer.gds"
 
 [[mode]]

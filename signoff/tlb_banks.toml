@@ -3,7 +3,7 @@ design = "designs/tlb_banks.json"
 
 [files]
 synth = "build/tlb_banks/synth/netlist.v"
-def = "build/tlb_banks/route/final.def"
+def = "build/tlb_banks/eco/final.def"
 gds = "build/tlb_banks/final/tlb_banks.gds"
 
 [[mode]]
