@@ -28,7 +28,7 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 
 # The three levels share one testbench, so their runs go side by side.
 bench-%:
-	signoff run signoff/$*.toml -j 4 --only lock,design,bench,mutants --out build/signoff/$*.bench
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
