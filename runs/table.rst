@@ -210,3 +210,13 @@ the stage's report.
      - 0
      - 75,941
      - f5e93f0
+   * - top-axi-registers
+     - cheviot_tlb (AXI registers by constant selects)
+     - eco
+     - 19.0
+     - 0.0
+     - 9.2
+     - 0 edges
+     - 0
+     - 75,923
+     - 68e005c
