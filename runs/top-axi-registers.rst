@@ -46,6 +46,10 @@ aim, outside the flow, made one round of repair and undid it for too little
 gain, so the stage was seen to run its repair and to keep a database that it
 cannot improve.
 
-Flat timing of the assembled design at commit 68e005c (``make flat-timing``)
-gives setup +9.4 ps and hold +10.9 ps at SS, and hold +8.5 ps at FF. The
+Flat timing of the assembled design on these layouts (``make flat-timing``,
+the table in the flat timing record) gives setup +9.4 ps and hold +10.9 ps at
+SS, and hold +8.5 ps at FF. Both SS figures now come from the ``ldret`` ports
+(``u_ldret_band`` to ``ldret_out[74]``, ``ldret_in[34]`` to ``u_ldret_north``),
+where they were +14.5 and +22.8 ps on paths inside ``u_coal0`` and the PMT
+before. The
 top's whole sign-off run on this layout is recorded separately.
