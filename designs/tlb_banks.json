@@ -56,7 +56,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=tags"
+      "+test=tags",
+      "+test=replacement"
     ],
     "instance": "dut.u_tlb"
   },

@@ -282,6 +282,22 @@ module cheviot_tlb_tb;
   int        warp_fills_reordered = 0;
   longint    fresh_count = 0;
 
+  // replacement model, one entry per set of every bank (bank * 128 + set) and one for planning
+  localparam int MODEL_SETS = 512;
+  localparam int PLAN_SET = MODEL_SETS;
+  localparam int OPEN_MISS_LIMIT = 32;     // predicted misses in flight, so that no page parks
+  int        way_page [MODEL_SETS+1][4];      // page number held by each way
+  bit [3:0]  way_valid [MODEL_SETS+1];
+  bit [2:0]  set_tree [MODEL_SETS+1];         // {right child, left child, root}
+  int        set_next_page [MODEL_SETS+1];
+  int        set_evicted [MODEL_SETS+1];
+  int        set_vmid2_page [MODEL_SETS+1];        // page number that carries VMID 2
+  // Release offsets of the L2 response in a same-edge trial, against the INV_COMMAND write at
+  // cycle 12. The fill and the clear met on one edge at offset 19 in every bank.
+  localparam int EDGE_WRITE_AT = 12;
+  localparam int EDGE_OFFSET_FIRST = 15;
+  localparam int EDGE_OFFSET_LAST = 23;
+
   // next values of the driven inputs
   bit [3:0]          nx_req_valid = '0;
   bit [LANES-1:0]    nx_req_lanes [4];
@@ -1396,6 +1412,178 @@ module cheviot_tlb_tb;
     check_reg(12'h000);
   endtask
 
+  // REPLACEMENT MODEL
+  class Lookup;
+    int  index;             // bank * 128 + set
+    int  number;            // page number within the set
+    int  way;
+    bit  hit;
+    Pass pass;
+  endclass
+
+  function automatic bit [31:0] model_vpn(int index, int number);
+    return page(index / 128, index % 128, 32'h300000 + number);
+  endfunction
+
+  function automatic bit [7:0] model_vmid(int index, int number);
+    return (number == set_vmid2_page[index]) ? 8'd2 : 8'd1;
+  endfunction
+
+  function automatic int model_way_of(int index, int number);
+    for (int w = 0; w < 4; w++) if (way_valid[index][w] && way_page[index][w] == number) return w;
+    return -1;
+  endfunction
+
+  function automatic int model_victim(int index);
+    for (int w = 0; w < 4; w++) if (!way_valid[index][w]) return w;
+    return set_tree[index][0] ? 2 + int'(set_tree[index][2]) : int'(set_tree[index][1]);
+  endfunction
+
+  function automatic void model_touch(int index, int w);
+    set_tree[index][0] = w < 2;
+    if (w < 2) set_tree[index][1] = w == 0;
+    else set_tree[index][2] = w == 2;
+  endfunction
+
+  // returns 1 on a hit, with the way hit or filled
+  function automatic bit model_access(int index, int number, output int way);
+    way = model_way_of(index, number);
+    if (way >= 0) begin
+      model_touch(index, way);
+      return 1'b1;
+    end
+    way = model_victim(index);
+    set_evicted[index] = way_valid[index][way] ? way_page[index][way] : -1;
+    way_page[index][way] = number;
+    way_valid[index][way] = 1'b1;
+    model_touch(index, way);
+    return 1'b0;
+  endfunction
+
+  function automatic Lookup lookup_of(int index, int number);
+    Lookup op = new();
+    op.index = index;
+    op.number = number;
+    op.hit = model_access(index, number, op.way);
+    return op;
+  endfunction
+
+  // steps of the eviction sequence: a new page, the page evicted last, or the page of way 0 to 3
+  localparam int STEP_NEW = -2;
+  localparam int STEP_EVICTED = -1;
+
+  function automatic int step_page(int index, int step);
+    if (step == STEP_NEW) return set_next_page[index]++;
+    if (step == STEP_EVICTED) return set_evicted[index];
+    return way_page[index][step];
+  endfunction
+
+  function automatic void model_clear(int index);
+    way_valid[index] = '0;
+  endfunction
+
+  // lookups of one round, at most one per set, so that their order does not matter
+  task automatic run_lookups(Lookup ops [$], string label);
+    Lookup sorted [$];
+    Pass ps [$];
+    int misses [$];
+    int predicted = 0;
+    int first = 0;
+    longint requests_before = l2_requests;
+
+    // passes of one VMID, two pages a bank
+    foreach (ops[i]) if (model_vmid(ops[i].index, ops[i].number) == 8'd1) sorted.push_back(ops[i]);
+    foreach (ops[i]) if (model_vmid(ops[i].index, ops[i].number) != 8'd1) sorted.push_back(ops[i]);
+    while (first < sorted.size()) begin
+      bit [7:0] vmid = model_vmid(sorted[first].index, sorted[first].number);
+      bit [31:0] pages [$];
+      int count = 0;
+      int last = first;
+      Pass p;
+      while (last < sorted.size() && pages.size() < LANES && model_vmid(sorted[last].index, sorted[last].number) == vmid) begin
+        pages.push_back(model_vpn(sorted[last].index, sorted[last].number));
+        if (!sorted[last].hit) count++;
+        last++;
+      end
+      p = make_pass(vmid, pages, ALL_LANES >> (LANES - pages.size()), 0);
+      for (int i = first; i < last; i++) sorted[i].pass = p;
+      ps.push_back(p);
+      misses.push_back(count);
+      predicted += count;
+      first = last;
+    end
+
+    foreach (ps[i]) begin
+      forever begin
+        int open = 0;
+        for (int j = 0; j < i; j++) if (!ps[j].retired) open += misses[j];
+        if (open + misses[i] <= OPEN_MISS_LIMIT && gen[i % 4].size() < 2) break;
+        tick();
+      end
+      send(i % 4, ps[i]);
+    end
+    drain(label, 6000);
+
+    // a lane reported by a fill response missed
+    foreach (sorted[i]) begin
+      Lookup op = sorted[i];
+      bit [31:0] vpn = model_vpn(op.index, op.number);
+      int lane = -1;
+      bit hit;
+      for (int l = 0; l < LANES; l++) if (op.pass.lanes[l] && op.pass.vpn[l] == vpn) lane = l;
+      if (lane < 0 || !op.pass.retired) continue;
+      hit = op.pass.fill_at[lane] < 0;
+      if (hit != op.hit)
+        fail($sformatf("%s: bank %0d set %0d page %h %s, expected %s way %0d", label, op.index / 128, op.index % 128,
+                       vpn, hit ? "hit" : "missed", op.hit ? "a hit in" : "a miss that fills", op.way));
+    end
+    if (l2_requests - requests_before != predicted)
+      fail($sformatf("%s: %0d L2 requests, expected %0d", label, l2_requests - requests_before, predicted));
+  endtask
+
+  // one step of the sequence in every set of every bank
+  task automatic lookup_round(int step, string label);
+    Lookup ops [$];
+    for (int s = 0; s < 128; s++)
+      for (int b = 0; b < 4; b++)
+        ops.push_back(lookup_of(b * 128 + s, step_page(b * 128 + s, step)));
+    run_lookups(ops, label);
+  endtask
+
+  // A fill into a full set replaces the page that an invalidation by page removes. The L2
+  // response is released at one offset against the INV_COMMAND write, so that over the
+  // offsets of a sweep the fill and the clear land on one edge, where the fill must win.
+  task automatic same_edge_trial(int index, int offset);
+    int victim = model_victim(index);
+    int replaced = way_page[index][victim];
+    int filled = set_next_page[index]++;
+    int way;
+    bit [31:0] pages [$];
+    Pass p;
+    AxiOp op = null;
+    l2_hold = 1'b1;
+    pages.push_back(model_vpn(index, filled));
+    p = make_pass(model_vmid(index, filled), pages, LANES'(1), 0);
+    send(0, p);
+    while (l2_outstanding == 0) tick();
+    write_reg(12'h020, model_vpn(index, replaced));
+    while (!edge_last) tick();
+    for (int c = 0; c <= EDGE_WRITE_AT || c <= offset; c++) begin
+      if (c == EDGE_WRITE_AT) begin
+        op = axi_write(12'h024, {16'h0, model_vmid(index, replaced), 6'h0, 2'd3});
+        op.aw_lag = 0;
+        op.w_lag = 0;
+      end
+      if (c == offset) l2_hold = 1'b0;
+      tick();
+    end
+    wait_op(op, "same-edge invalidation");
+    wait_one(p, "same-edge fill");
+    drain("same-edge fill");
+    void'(model_access(index, filled, way));
+    if (p.fill_at[0] < 0) fail($sformatf("same edge: bank %0d set %0d page %h hit before its fill", index / 128, index % 128, pages[0]));
+  endtask
+
   // TESTS
   task automatic test_workload();
     Pass ps [$];
@@ -1730,6 +1918,103 @@ module cheviot_tlb_tb;
     mixed_traffic(1200, 40, 4);
     drain("random misses", 4000);
     l2_ready_pct = 90;
+
+    test_replacement();
+  endtask
+
+  task automatic test_replacement();
+    int plan [8] = '{STEP_NEW, 2, STEP_EVICTED, 3, 0, STEP_EVICTED, 1, STEP_EVICTED};
+    int last_victim [MODEL_SETS];
+    int held [MODEL_SETS][4];
+    int edge_sets [$];
+    Lookup ops [$];
+    l2_lat_min = 1;
+    l2_lat_max = 3;
+    l2_ready_pct = 100;
+    l2_gap_pct = 0;
+
+    // VMID 2 marks one page of each set, held in a way other than the victim after the plan
+    model_clear(PLAN_SET);
+    set_next_page[PLAN_SET] = 0;
+    for (int n = 0; n < 4; n++) void'(lookup_of(PLAN_SET, step_page(PLAN_SET, STEP_NEW)));
+    foreach (plan[i]) void'(lookup_of(PLAN_SET, step_page(PLAN_SET, plan[i])));
+    for (int f = 0; f < MODEL_SETS; f++) begin
+      int v = model_victim(PLAN_SET);
+      int k = (v + 1 + (f / 128 + f % 128) % 3) % 4;
+      set_vmid2_page[f] = way_page[PLAN_SET][k];
+      set_next_page[f] = 0;
+      set_evicted[f] = -1;
+    end
+
+    // empty sets fill ways 0 to 3 in order
+    invalidate(1, 8'd0, 0);
+    for (int f = 0; f < MODEL_SETS; f++) model_clear(f);
+    for (int n = 0; n < 4; n++) lookup_round(STEP_NEW, $sformatf("fill %0d", n));
+
+    // evictions of every way, with hits that turn the tree between them
+    foreach (plan[i]) lookup_round(plan[i], $sformatf("eviction step %0d", i));
+
+    // one way cleared by VMID in every set, then refilled, and the old victim still there
+    for (int f = 0; f < MODEL_SETS; f++) last_victim[f] = model_victim(f);
+    invalidate(2, 8'd2, 0);
+    for (int f = 0; f < MODEL_SETS; f++)
+      for (int w = 0; w < 4; w++)
+        if (way_valid[f][w] && way_page[f][w] == set_vmid2_page[f]) way_valid[f][w] = 1'b0;
+    for (int s = 0; s < 128; s++)
+      for (int b = 0; b < 4; b++) ops.push_back(lookup_of(b * 128 + s, set_vmid2_page[b * 128 + s]));
+    run_lookups(ops, "refill after VMID invalidation");
+    ops.delete();
+    for (int s = 0; s < 128; s++)
+      for (int b = 0; b < 4; b++) ops.push_back(lookup_of(b * 128 + s, way_page[b * 128 + s][last_victim[b * 128 + s]]));
+    run_lookups(ops, "victim kept after VMID refill");
+
+    // the same by page, in two sets of each bank
+    ops.delete();
+    for (int b = 0; b < 4; b++)
+      for (int s = 100; s < 128; s += 20) begin
+        int f = b * 128 + s;
+        int k = (model_victim(f) + 1 + b) % 4;
+        last_victim[f] = model_victim(f);
+        invalidate(3, model_vmid(f, way_page[f][k]), model_vpn(f, way_page[f][k]));
+        way_valid[f][k] = 1'b0;
+        ops.push_back(lookup_of(f, way_page[f][k]));
+      end
+    run_lookups(ops, "refill after invalidation by page");
+    ops.delete();
+    for (int b = 0; b < 4; b++)
+      for (int s = 100; s < 128; s += 20) ops.push_back(lookup_of(b * 128 + s, way_page[b * 128 + s][last_victim[b * 128 + s]]));
+    run_lookups(ops, "victim kept after refill by page");
+
+    // invalidate all: every page of every set misses, and the sets fill again from way 0
+    for (int f = 0; f < MODEL_SETS; f++)
+      for (int w = 0; w < 4; w++) held[f][w] = way_page[f][w];
+    invalidate(1, 8'd0, 0);
+    for (int f = 0; f < MODEL_SETS; f++) model_clear(f);
+    for (int n = 0; n < 4; n++) begin
+      ops.delete();
+      for (int s = 0; s < 128; s++)
+        for (int b = 0; b < 4; b++) ops.push_back(lookup_of(b * 128 + s, held[b * 128 + s][(n + s + b) % 4]));
+      run_lookups(ops, $sformatf("lookup %0d after invalidate all", n));
+    end
+    ops.delete();
+    for (int s = 0; s < 128; s++)
+      for (int b = 0; b < 4; b++) ops.push_back(lookup_of(b * 128 + s, way_page[b * 128 + s][(s + b) % 4]));
+    run_lookups(ops, "hits after the refill");
+
+    // fill against invalidation by page, one set and one offset a trial
+    for (int b = 0; b < 4; b++)
+      for (int offset = EDGE_OFFSET_FIRST; offset <= EDGE_OFFSET_LAST; offset++) begin
+        same_edge_trial(b * 128 + offset, offset);
+        edge_sets.push_back(b * 128 + offset);
+      end
+    ops.delete();
+    foreach (edge_sets[i]) ops.push_back(lookup_of(edge_sets[i], set_next_page[edge_sets[i]] - 1));
+    run_lookups(ops, "fills kept against invalidations");
+
+    l2_lat_min = 10;
+    l2_lat_max = 60;
+    l2_ready_pct = 90;
+    l2_gap_pct = 20;
   endtask
 
   task automatic test_invalidation();
@@ -2123,6 +2408,7 @@ module cheviot_tlb_tb;
       "reset_axi":    test_resets(1);
       "reset_both":   test_resets(2);
       "tags":         test_tags();
+      "replacement":  test_replacement();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run", 4000);
