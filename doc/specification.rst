@@ -525,6 +525,14 @@ the partition pins at the partition edge.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
+The RTL is frozen at commit a9effb9, whose change (constant part-selects in
+the AXI registers) the top's mutants check called for. With the testbench of
+commit 2cf3f5d, coverage over all runs is 100% of lines at every level, and
+100% of branches in ``tlb_banks``, 99.7% at the top and 99.3% in the
+coalescer (the sign-off command's coverage check at each level).
+A later RTL change needs a reason from a report, a review or a failing test,
+and the commit that makes it names that reason.
+
 Up to the freeze each partition's core followed its synthesized area at the
 target utilization, and placement repair, port buffers and taps then brought
 both partitions to 64% at placement. At the freeze the outline is sized from
