@@ -32,3 +32,36 @@ coalescer,setup_slack_ns,0.022691
 coalescer,synth_cells,43562
 coalescer,timed_endpoints,56460
 coalescer,wire_length_um,408320
+tlb_banks,bench_axi_edges,1344
+tlb_banks,bench_axi_write_ready_in_core_reset_cycles_max,4
+tlb_banks,bench_conflict_free_accept_pct,100
+tlb_banks,bench_core_reset_active_cycles_max,4
+tlb_banks,bench_core_reset_release_cycles_max,4
+tlb_banks,bench_cycles,3527
+tlb_banks,bench_fill_before_hit_count,8
+tlb_banks,bench_four_bank_miss_hit_latency_max_cycles,20
+tlb_banks,bench_hit_latency_base_cycles,19
+tlb_banks,bench_hit_latency_max_cycles,19
+tlb_banks,bench_hit_latency_min_cycles,19
+tlb_banks,bench_inv_none_response_cycles,2
+tlb_banks,bench_l2_outstanding_peak,32
+tlb_banks,bench_l2_requests,893
+tlb_banks,bench_lost_page_extra_max_cycles,6
+tlb_banks,bench_parked_miss_wait_cycles,316
+tlb_banks,bench_shared_lookup_latency_max_cycles,19
+tlb_banks,bench_split_warp_fills_reordered,3
+tlb_banks,bench_stream_take_gap_max_cycles,7
+tlb_banks,bench_vmid_walk_idle_cycles,138
+tlb_banks,bench_vmid_walk_max_cycles,240
+tlb_banks,cell_area_um2,3913.29
+tlb_banks,core_area_um2,15422.3
+tlb_banks,die_area_um2,15704.5
+tlb_banks,excepted_endpoints,0
+tlb_banks,exceptions,1
+tlb_banks,hold_slack_ns,0.01068
+tlb_banks,period_ns,0.709
+tlb_banks,power_mw,115.32
+tlb_banks,setup_slack_ns,0.005202
+tlb_banks,synth_cells,26103
+tlb_banks,timed_endpoints,22232
+tlb_banks,wire_length_um,237677

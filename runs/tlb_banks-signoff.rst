@@ -30,5 +30,38 @@ equiv, rtl, crossings, lvs, grid, macros, power, parasitics, electrical,
 slack (36 of 36), corners and ir. Not reached: drc, gatesim, mutants,
 clocks, sdc, constrained, exceptions and record.
 
-Not run yet: one complete whole run with the committed testbench. It is the
-next step, once the bank state mutants are caught.
+The third run, on a rebuilt machine from a clean worktree at 435b8dd with
+--record and four jobs, is the first complete one. It took 78 minutes and
+ended in SIGNOFF OPEN, with mutants the only open check::
+
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      0 of 2 items passed
+            fail all: 10 % (at least 85), 3 of 30 caught (4 others proved equivalent)
+    SIGNOFF OPEN tlb_banks (not signed off): 25 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup and hold slack, worst mode and corner
+     - +5.2 ps and +10.7 ps
+   * - clock skew and port skew
+     - 23.0 ps and 15.1 ps
+   * - power on the workload (16 SRAMs at 2.5 mW each estimated), static IR drop
+     - 115.3 mW, 0.75% (limit 0.8%)
+   * - synthesized cells
+     - 26,103
+
+That run used the testbench of 435b8dd. The replacement run of commit
+2cf3f5d, which fills every set of every bank past its four ways, raises the
+mutant figures to 20 of 30 and 16 of 20 control (the command's mutants
+check alone at that testbench, on the same RTL). The all-mutants bar of 85%
+is still missed, so tlb_banks is not signed off; the survivors stand in the
+pending list. The run was made outside the project's own folder, where the
+locked limits' reference copy is out of reach, so lock read as not
+applicable; ``signoff lock`` passes in the project's folder and in CI.
