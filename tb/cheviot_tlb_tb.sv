@@ -1550,6 +1550,19 @@ module cheviot_tlb_tb;
     run_lookups(ops, label);
   endtask
 
+  // the pages that the ways held before an invalidation, one way of every set a round
+  task automatic lookup_held(string label);
+    int held [MODEL_SETS][4];
+    for (int f = 0; f < MODEL_SETS; f++)
+      for (int w = 0; w < 4; w++) held[f][w] = way_page[f][w];
+    for (int n = 0; n < 4; n++) begin
+      Lookup ops [$];
+      for (int s = 0; s < 128; s++)
+        for (int b = 0; b < 4; b++) ops.push_back(lookup_of(b * 128 + s, held[b * 128 + s][(n + s + b) % 4]));
+      run_lookups(ops, $sformatf("lookup %0d %s", n, label));
+    end
+  endtask
+
   // A fill into a full set replaces the page that an invalidation by page removes. The L2
   // response is released at one offset against the INV_COMMAND write, so that over the
   // offsets of a sweep the fill and the clear land on one edge, where the fill must win.
@@ -1923,11 +1936,12 @@ module cheviot_tlb_tb;
   endtask
 
   task automatic test_replacement();
-    int plan [8] = '{STEP_NEW, 2, STEP_EVICTED, 3, 0, STEP_EVICTED, 1, STEP_EVICTED};
+    int plan [22] = '{0, STEP_NEW, 0, STEP_EVICTED, STEP_EVICTED, STEP_EVICTED, STEP_EVICTED, 2, STEP_EVICTED,
+                      0, 1, 3, STEP_EVICTED, STEP_EVICTED, 3, 2, 1, STEP_EVICTED, 0, 1, 2, 3};
     int last_victim [MODEL_SETS];
-    int held [MODEL_SETS][4];
     int edge_sets [$];
     Lookup ops [$];
+    max_cycles = cyc + 60000;
     l2_lat_min = 1;
     l2_lat_max = 3;
     l2_ready_pct = 100;
@@ -1951,7 +1965,8 @@ module cheviot_tlb_tb;
     for (int f = 0; f < MODEL_SETS; f++) model_clear(f);
     for (int n = 0; n < 4; n++) lookup_round(STEP_NEW, $sformatf("fill %0d", n));
 
-    // evictions of every way, with hits that turn the tree between them
+    // Evictions of every way, with hits between them. Each bit that a fill or a hit of each
+    // way writes is read by a later eviction, and the last four steps look up every way.
     foreach (plan[i]) lookup_round(plan[i], $sformatf("eviction step %0d", i));
 
     // one way cleared by VMID in every set, then refilled, and the old victim still there
@@ -1967,6 +1982,7 @@ module cheviot_tlb_tb;
     for (int s = 0; s < 128; s++)
       for (int b = 0; b < 4; b++) ops.push_back(lookup_of(b * 128 + s, way_page[b * 128 + s][last_victim[b * 128 + s]]));
     run_lookups(ops, "victim kept after VMID refill");
+    for (int w = 0; w < 4; w++) lookup_round(w, $sformatf("way %0d kept after VMID refill", w));
 
     // the same by page, in two sets of each bank
     ops.delete();
@@ -1985,17 +2001,17 @@ module cheviot_tlb_tb;
       for (int s = 100; s < 128; s += 20) ops.push_back(lookup_of(b * 128 + s, way_page[b * 128 + s][last_victim[b * 128 + s]]));
     run_lookups(ops, "victim kept after refill by page");
 
-    // invalidate all: every page of every set misses, and the sets fill again from way 0
+    // VMID 1 clears the other three ways of every set
+    invalidate(2, 8'd1, 0);
     for (int f = 0; f < MODEL_SETS; f++)
-      for (int w = 0; w < 4; w++) held[f][w] = way_page[f][w];
+      for (int w = 0; w < 4; w++)
+        if (way_valid[f][w] && model_vmid(f, way_page[f][w]) == 8'd1) way_valid[f][w] = 1'b0;
+    lookup_held("after VMID 1 invalidation");
+
+    // invalidate all: every page of every set misses, and the sets fill again from way 0
     invalidate(1, 8'd0, 0);
     for (int f = 0; f < MODEL_SETS; f++) model_clear(f);
-    for (int n = 0; n < 4; n++) begin
-      ops.delete();
-      for (int s = 0; s < 128; s++)
-        for (int b = 0; b < 4; b++) ops.push_back(lookup_of(b * 128 + s, held[b * 128 + s][(n + s + b) % 4]));
-      run_lookups(ops, $sformatf("lookup %0d after invalidate all", n));
-    end
+    lookup_held("after invalidate all");
     ops.delete();
     for (int s = 0; s < 128; s++)
       for (int b = 0; b < 4; b++) ops.push_back(lookup_of(b * 128 + s, way_page[b * 128 + s][(s + b) % 4]));
@@ -2010,6 +2026,17 @@ module cheviot_tlb_tb;
     ops.delete();
     foreach (edge_sets[i]) ops.push_back(lookup_of(edge_sets[i], set_next_page[edge_sets[i]] - 1));
     run_lookups(ops, "fills kept against invalidations");
+    for (int w = 0; w < 4; w++) lookup_round(w, $sformatf("way %0d kept after the same-edge trials", w));
+
+    // a core reset empties every set
+    tick(20);
+    core_reset(8);
+    tick(8);
+    for (int f = 0; f < MODEL_SETS; f++) begin
+      model_clear(f);
+      set_tree[f] = '0;
+    end
+    lookup_held("after a core reset");
 
     l2_lat_min = 10;
     l2_lat_max = 60;
