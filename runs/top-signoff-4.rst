@@ -31,7 +31,7 @@ row, now removed. The flow's own routed figures are +19.0 ps setup at SS and
 
 The three items listed as faults of the command (``tool:``) were tried
 again and fail as before: the 36 partition ``scan_in`` pins rewired by scan
-stitching (equiv and rtl), the 2,284 quadrant port nets that join the
+stitching (equiv; the rtl check was not reached), the 2,284 quadrant port nets that join the
 coalescer pins by abutment and carry no wire (parasitics), and the port
 buffers that sit inside the coalescer (electrical).
 
