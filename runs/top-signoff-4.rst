@@ -33,7 +33,7 @@ The three items listed as faults of the command (``tool:``) were tried
 again and fail as before: the 36 partition ``scan_in`` pins rewired by scan
 stitching (equiv; the rtl check was not reached), the 2,284 quadrant port nets that join the
 coalescer pins by abutment and carry no wire (parasitics), and the port
-buffers that sit inside the coalescer (electrical).
+buffers that sit inside the coalescer (electrical). That item now also names two AXI read address ports, `axi_araddr[4]` and `axi_araddr[5]`, which reach logic with no buffer since the AXI register change; they are a real miss, listed in the pending file.
 
 Not reached: bench, gatesim, coverage, mutants, rtl, power, ir, drc, clocks,
 sdc, constrained, exceptions, levels, goals and record. The levels check
