@@ -17,55 +17,64 @@ The block is hardened as four instances of one coalescer partition, the
 ![Routed top level](runs/cheviot_tlb_routed.png)
 
 **The design is not signed off.** The coalescer partition gives SIGNOFF PASS.
-`tlb_banks` and the top do not yet: their open items stand in
-`signoff/pending` with their figures, and the list below sums them up.
+`tlb_banks` gives SIGNOFF OPEN, with only its mutants check open, and the top
+is not signed off. The open items stand in `signoff/pending` with their
+figures, and the list below sums them up.
+
+The RTL is frozen at commit a9effb9 (the specification, Outline at RTL
+freeze).
 
 ## Targets and results
 
-Flow figures are from the layouts of commit 9c7780a (the frozen outline),
-built on this machine, and the sign-off figures from the whole runs named in
-each row; run records are in `runs/`. Setup is at SS and hold at FF, with
-extracted wires.
+Flow figures are from the layouts of commit 68e005c, rebuilt from a clean
+checkout on this machine (the ECO stage changed none of them), and the
+sign-off figures from the whole runs named in each row; run records are in
+`runs/`. Setup is at SS and hold at FF, with extracted wires. The SRAM and
+regfile views are typical-only, so every figure that times or powers them is
+an estimate.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, 9c7780a) | +8.8 ps (flow); slack check passes (sign-off, f5e93f0) | +0.3 ps (flow); -2.5 ps (sign-off slack check, f5e93f0) |
-| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +8.1 ps (flow) | +9.3 ps (flow) |
-| flat timing across the levels | >= 0 ps | | | setup +14.5 ps SS, hold +8.5 ps FF (`make flat-timing`) |
-| coalescer ports after the one rebudget | no negative slack | worst +21.7 ps (rsp_fault hold, FF), all four instances | | |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, 68e005c) | +5.2 ps (sign-off, 435b8dd) | +19.0 ps (flow); every slack item passes (sign-off run 4, cut short) |
+| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +10.7 ps (sign-off) | +9.2 ps (flow); passes (sign-off run 4) |
+| flat timing across the levels | >= 0 ps | | | setup +9.4 ps SS, hold +10.9 ps SS and +8.5 ps FF (`make flat-timing`, 68e005c) |
+| coalescer ports after the one rebudget | no negative slack | every port positive in all four instances (runs/flat-timing-ports.rst) | | |
 | router DRC violations | 0 | 0 | 0 | 0 |
-| cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,119 (16 SRAMs) | 30,826 (2 regfiles) |
+| cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,119 (16 SRAMs) | 30,665 (2 regfiles) |
 | utilization at placement | 60% / 62% | 59.9% | 61.9% | |
-| SLVT share, routed netlist | <= 32% | 10.8% | 17.7% | 16.9% |
+| SLVT share, routed netlist | <= 32% | 10.8% | 17.7% | 11.5% |
 | outline | 3:2, fixed at RTL freeze | 71.496 x 191.448 um | 101.466 x 154.776 um | 260.82 x 391.23 um, 102,041 um2 |
 | channels between partitions | <= 12 um | | | 8.2 um |
-| clock skew between levels | within 30 ps | +0.5 to +2.6 ps SS, +7.0 to +8.7 ps FF | +6.3 ps SS, -6.0 ps FF | reference |
+| clock skew between levels | within 30 ps | -1.8 to 0.0 ps SS, +5.5 to +6.9 ps FF | +4.1 ps SS, -7.4 ps FF | reference |
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
-| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | passes (sign-off) | |
-| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off) | 10% / 15% (open) | error (open) |
+| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% | 100% and 99.7% |
+| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off) | 66.7% / 80% (testbench of 2cf3f5d; open) | 80% / 80% (testbench of 2cf3f5d; open) |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
-| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | | |
+| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | not reached (run 4) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-2.rst) | not complete (runs/tlb_banks-signoff.rst) | not signed off: slack, rtl, mutants and the tool: items open (runs/top-signoff-2.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-3.rst) | OPEN, mutants (runs/tlb_banks-signoff.rst) | no verdict: run 4 cut short at its corners check; equiv, parasitics and electrical open (runs/top-signoff-4.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
-(231,193 synthesized). The specification's sizes table gives the sweep.
+(231,032 synthesized). The specification's sizes table gives the sweep.
 
 ## Open items
 
-- `tlb_banks`: the testbench catches too few mutants of the bank state
-  (victim choice, pseudo-LRU, per-bank valid clears).
-- Top: one setup path misses by 2.5 ps at SS in the sign-off timing; the
-  mutants check stops because one testbench run fails on the RTL as Yosys
-  reads it; the 2,284 quadrant ports land on coalescer pins at the die edge,
+- Top: no complete whole run since the AXI register change. The last one
+  passed slack, corners, lvs, grid, placement and crossings before it was
+  cut short. The 2,284 quadrant ports land on coalescer pins at the die edge,
   where no top-level buffer fits and no wire is drawn, so the command finds
-  them unbuffered and without parasitics (listed as faults of the command);
-  the partition scan_in pins fed by the top's chain-end flops fail its
-  register comparison for the same kind of reason; the top's IR analysis
-  with partition power is not yet seen in a run.
-- `tlb_banks` has no complete whole run with the committed testbench.
-- Testbench survivors of the coalescer mutants (12 and 28).
+  them unbuffered and without parasitics, and the 36 partition scan_in pins
+  fed by the top's chain-end flops fail its netlist comparisons (all listed
+  as faults of the command, with own checks standing in). Two AXI read
+  address ports (`axi_araddr[4]`, `axi_araddr[5]`) reach logic with no port
+  buffer, a real miss. The top's IR analysis with partition power is not yet
+  seen in a run.
+- `tlb_banks` and the top: the testbench catches 20 of 30 and 24 of 30
+  mutants against a bar of 85%. The survivors are mostly pseudo-LRU and
+  valid-bit writes of one bank at a wrong set or with one data bit wrong.
+- Testbench survivors of the coalescer mutants (12 and 28), which pass their
+  bars.
 
 ## Documents
 
@@ -80,9 +89,10 @@ The test command, which CI runs on every landing, is
 
     make -j 4 ci
 
-It runs `signoff lock`, the reference model's own test, the testbench and its
-mutants at every level by `signoff run --only lock,design,bench,mutants`, the
-layout flow at full size through routing and the GDS merge at every level,
+It runs `signoff lock`, the reference model's own test, the testbench, its
+coverage and its mutants at every level by `signoff run --only
+lock,design,bench,coverage,mutants`, the layout flow at full size through
+routing, the ECO stage on the routed database and the GDS merge at every level,
 the flow check (`scripts/check_flow.py`), `signoff run --early` on each
 level's placed DEF, the floorplan check, and the project's own checks of the
 routed layouts: layout targets (`make targets`), scan shift and four-state
@@ -91,7 +101,8 @@ flat-timing`) and the equivalence of each routed netlist with its RTL (`make
 equiv`). Each own check also runs on a bad input and must fail there. `make
 model` runs the protocol models (outside CI, with the Debian package rumur).
 `make signoff` builds every level and runs the whole sign-off and the own
-checks.
+checks. `make bench-cases` shows the testbench failing on three hand
+mutations of the TLB array (`tests/cases/bench_*.patch`).
 
 The sign-off tool is the machine's `signoff` command (version 1.6d). Only its
 SIGNOFF PASS signs a level off. The project's own checks cover what it does
