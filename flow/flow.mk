@@ -134,7 +134,7 @@ $(BUILD)/$1/scan/scan.odb: $(BUILD)/$1/scan/inputs.sha
 
 # PLACEMENT
 $(BUILD)/$1/place/inputs.sha: FORCE $(BUILD)/$1/scan/scan.odb
-	$$(call digest,$$($1_LAYOUT_INPUTS) flow/place.tcl flow/pins.tcl flow/picture.tcl tools/hooks/place_repair.tcl $(BUILD)/$1/scan/scan.odb,)
+	$$(call digest,$$($1_LAYOUT_INPUTS) flow/place.tcl flow/pins.tcl flow/picture.tcl tools/hooks/place_repair.tcl tools/hooks/place_ports.tcl $(BUILD)/$1/scan/scan.odb,)
 
 $(BUILD)/$1/place/placed.odb: $(BUILD)/$1/place/inputs.sha
 	$$(call run_layout,$(BUILD)/$1/place,flow/place.tcl,$(call layout_env,$1) INPUT_DB=$(BUILD)/$1/scan/scan.odb OUT_DIR=$(BUILD)/$1/place)

@@ -69,6 +69,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "$untouched port nets abut a partition pin and are kept from repair"
 
+# Timing-driven placement and the repairs after it took out the buffers of
+# two AXI address inputs at the top, which left those ports meeting logic
+# directly. A level that sets keep_port_buffers asks every later step to keep
+# them.
+if {[info exists keep_port_buffers]} {
+  source $::env(HOOKS)/place_ports.tcl
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

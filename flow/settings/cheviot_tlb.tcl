@@ -28,6 +28,7 @@ set sync_first_stages {u_core_reset_sync.first_stage* u_axi_reset_sync.first_sta
 
 # PLACEMENT
 set place_density 0.50
+set keep_port_buffers 1
 
 # CLOCK TREE
 set root_buffer BUFx16f_ASAP7_75t_L
