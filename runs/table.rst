@@ -220,3 +220,13 @@ the stage's report.
      - 0
      - 75,923
      - 68e005c
+   * - top-port-buffers
+     - cheviot_tlb (port buffers kept)
+     - eco
+     - 9.7
+     - 0.0
+     - 11.7
+     - 1 edge at capacity, none over
+     - 0
+     - 75,990
+     - 3e26c55
