@@ -282,16 +282,16 @@ module cheviot_tlb_tb;
   int        warp_fills_reordered = 0;
   longint    fresh_count = 0;
 
-  // replacement model, one entry per set of every bank (bank * 128 + set) and one for planning
+  // replacement model, one entry per set of every bank (bank * 128 + set) and two for planning
   localparam int MODEL_SETS = 512;
-  localparam int PLAN_SET = MODEL_SETS;
+  localparam int PLAN_SET = MODEL_SETS;       // an even set, and PLAN_SET + 1 an odd one
   localparam int OPEN_MISS_LIMIT = 32;     // predicted misses in flight, so that no page parks
-  int        way_page [MODEL_SETS+1][4];      // page number held by each way
-  bit [3:0]  way_valid [MODEL_SETS+1];
-  bit [2:0]  set_tree [MODEL_SETS+1];         // {right child, left child, root}
-  int        set_next_page [MODEL_SETS+1];
-  int        set_evicted [MODEL_SETS+1];
-  int        set_vmid2_page [MODEL_SETS+1];        // page number that carries VMID 2
+  int        way_page [MODEL_SETS+2][4];      // page number held by each way
+  bit [3:0]  way_valid [MODEL_SETS+2];
+  bit [2:0]  set_tree [MODEL_SETS+2];         // {right child, left child, root}
+  int        set_next_page [MODEL_SETS+2];
+  int        set_evicted [MODEL_SETS+2];
+  int        set_vmid2_page [MODEL_SETS+2];        // page number that carries VMID 2
   // Release offsets of the L2 response in a same-edge trial, against the INV_COMMAND write at
   // cycle 12. The fill and the clear met on one edge at offset 19 in every bank.
   localparam int EDGE_WRITE_AT = 12;
@@ -1472,10 +1472,13 @@ module cheviot_tlb_tb;
   localparam int STEP_NEW = -2;
   localparam int STEP_EVICTED = -1;
 
+  // An odd set takes way w ^ 2 where an even set takes way w. Two neighbouring sets of a
+  // bank then never share a tree history, so that an update written into the other set of
+  // the pair changes a later victim instead of repeating what that set does anyway.
   function automatic int step_page(int index, int step);
     if (step == STEP_NEW) return set_next_page[index]++;
     if (step == STEP_EVICTED) return set_evicted[index];
-    return way_page[index][step];
+    return way_page[index][(index % 2 == 1) ? step ^ 2 : step];
   endfunction
 
   function automatic void model_clear(int index);
@@ -1948,14 +1951,16 @@ module cheviot_tlb_tb;
     l2_gap_pct = 0;
 
     // VMID 2 marks one page of each set, held in a way other than the victim after the plan
-    model_clear(PLAN_SET);
-    set_next_page[PLAN_SET] = 0;
-    for (int n = 0; n < 4; n++) void'(lookup_of(PLAN_SET, step_page(PLAN_SET, STEP_NEW)));
-    foreach (plan[i]) void'(lookup_of(PLAN_SET, step_page(PLAN_SET, plan[i])));
+    for (int f = PLAN_SET; f <= PLAN_SET + 1; f++) begin
+      model_clear(f);
+      set_next_page[f] = 0;
+      for (int n = 0; n < 4; n++) void'(lookup_of(f, step_page(f, STEP_NEW)));
+      foreach (plan[i]) void'(lookup_of(f, step_page(f, plan[i])));
+    end
     for (int f = 0; f < MODEL_SETS; f++) begin
-      int v = model_victim(PLAN_SET);
+      int v = model_victim(PLAN_SET + f % 2);
       int k = (v + 1 + (f / 128 + f % 128) % 3) % 4;
-      set_vmid2_page[f] = way_page[PLAN_SET][k];
+      set_vmid2_page[f] = way_page[PLAN_SET + f % 2][k];
       set_next_page[f] = 0;
       set_evicted[f] = -1;
     end
@@ -1965,8 +1970,9 @@ module cheviot_tlb_tb;
     for (int f = 0; f < MODEL_SETS; f++) model_clear(f);
     for (int n = 0; n < 4; n++) lookup_round(STEP_NEW, $sformatf("fill %0d", n));
 
-    // Evictions of every way, with hits between them. Each bit that a fill or a hit of each
-    // way writes is read by a later eviction, and the last four steps look up every way.
+    // Evictions of every way, with hits between them. In the even sets each bit that a fill
+    // or a hit of each way writes is read by a later eviction, and the last four steps look
+    // up every way. The odd sets run the same steps with the two halves of the tree swapped.
     foreach (plan[i]) lookup_round(plan[i], $sformatf("eviction step %0d", i));
 
     // one way cleared by VMID in every set, then refilled, and the old victim still there
