@@ -65,3 +65,44 @@ is still missed, so tlb_banks is not signed off; the survivors stand in the
 pending list. The run was made outside the project's own folder, where the
 locked limits' reference copy is out of reach, so lock read as not
 applicable; ``signoff lock`` passes in the project's folder and in CI.
+
+The fourth run, at 9ed394a from the project's own folder with --record and
+six jobs, took 93 minutes beside other work and ended in SIGNOFF PASS, the
+first for ``tlb_banks``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS tlb_banks: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It ran on the same layout as the third run, so its layout figures are those
+of the table above, and ``runs/signoff.csv`` was left as it was. The
+testbench of 5132d35 adds a second VMID walk and a core reset check to the
+replacement run, which raised the mutant figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutants caught
+     - control
+     - coverage, lines and branches
+   * - third, 435b8dd
+     - 3 of 30 (10%)
+     - not reached
+     - 100% and 100%
+   * - fourth, 9ed394a
+     - 26 of 30 (86.7%, at least 85)
+     - 20 of 20 (100%, at least 70)
+     - 100% and 100%
+
+The four survivors were read in the mutated netlist. Three (17, 19 and 20)
+change the pseudo-LRU tree's core-reset clear (its condition, the constant
+set address and a constant data bit), and every tree bit is written by a
+fill before a set is first full, so the reset value is never seen at the
+ports. Survivor 23 keeps way 2 of one set of bank 3 from turning valid when
+its fill lands on the same edge as a clear of that set, a case that one
+directed trial per set and way would need about 2,000 trials to reach. The
+prover did not finish on them in 15 minutes. The run was made in the
+project's folder, so lock was checked this time.
