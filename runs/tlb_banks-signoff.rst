@@ -101,8 +101,10 @@ The four survivors were read in the mutated netlist. Three (17, 19 and 20)
 change the pseudo-LRU tree's core-reset clear (its condition, the constant
 set address and a constant data bit), and every tree bit is written by a
 fill before a set is first full, so the reset value is never seen at the
-ports. Survivor 23 keeps way 2 of one set of bank 3 from turning valid when
-its fill lands on the same edge as a clear of that set, a case that one
-directed trial per set and way would need about 2,000 trials to reach. The
+ports. Survivor 23 keeps a valid bit of bank 3 from turning on at a fill in one
+branch of the update logic as synthesis splits it. By an earlier reading of
+that netlist the branch is taken only when a fill and a clear of the set land
+on one edge, a case that one directed trial per set and way would need about
+2,000 trials to reach (not proved). The
 prover did not finish on them in 15 minutes. The run was made in the
 project's folder, so lock was checked this time.
