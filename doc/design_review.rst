@@ -91,5 +91,5 @@ Bench runs are named by their plusargs (``test=NAME``).
    * - S5
      - The top's IR-drop analysis has no current for the five partitions, so the top passes almost unloaded.
      - medium
-     - The sign-off command adds each hardened block's power from the block's own sign-off run to the top's IR-drop analysis unless a figure is given, and the top's run needs those runs. The top's limits therefore name only the regfiles. Not yet seen in a run.
-     - the top's whole sign-off run (not run yet)
+     - The sign-off command adds each hardened block's power from the block's own sign-off run to the top's IR-drop analysis unless a figure is given, and the top's run needs those runs. The top's limits therefore name only the regfiles. The first whole run of the top that reached this check (commit b3a7055) counted the partitions and found a drop of 25%, because the M7 straps stay out of the load-return bus window over ``tlb_banks`` and the regfiles. That drop is open.
+     - the top's whole sign-off run (ir, open)
