@@ -16,18 +16,19 @@ The block is hardened as four instances of one coalescer partition, the
 
 ![Routed top level](runs/cheviot_tlb_routed.png)
 
-**The design is not signed off.** The coalescer partition gives SIGNOFF PASS.
-`tlb_banks` gives SIGNOFF OPEN, with only its mutants check open, and the top
-is not signed off. The open items stand in `signoff/pending` with their
-figures, and the list below sums them up.
+**The design is not signed off.** The coalescer and `tlb_banks` partitions
+each give SIGNOFF PASS. The top does not: its static IR drop, now counted with
+the partitions' power, is 25% against 1.2%, and three items are faults of the
+command with own checks standing in. The open items stand in
+`signoff/pending` with their figures, and the list below sums them up.
 
 The RTL is frozen at commit a9effb9 (the specification, Outline at RTL
 freeze).
 
 ## Targets and results
 
-Flow figures are from the layouts of commit 68e005c, rebuilt from a clean
-checkout on this machine (the ECO stage changed none of them), and the
+Flow figures are from the layouts of commit 3e26c55 (the partitions unchanged
+since 68e005c), rebuilt from a clean checkout on this machine, and the
 sign-off figures from the whole runs named in each row; run records are in
 `runs/`. Setup is at SS and hold at FF, with extracted wires. The SRAM and
 regfile views are typical-only, so every figure that times or powers them is
@@ -35,46 +36,48 @@ an estimate.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, 68e005c) | +5.2 ps (sign-off, 435b8dd) | +19.0 ps (flow); every slack item passes (sign-off run 4, cut short) |
-| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +10.7 ps (sign-off) | +9.2 ps (flow); passes (sign-off run 4) |
-| flat timing across the levels | >= 0 ps | | | setup +9.4 ps SS, hold +10.9 ps SS and +8.5 ps FF (`make flat-timing`, 68e005c) |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, 68e005c) | +5.2 ps (sign-off, 9ed394a) | +9.7 ps (flow); every slack item passes (sign-off, b3a7055) |
+| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +10.7 ps (sign-off) | +11.7 ps (flow); passes (sign-off) |
+| flat timing across the levels | >= 0 ps | | | setup +2.0 ps SS, hold +23.5 ps SS and +8.5 ps FF (`make flat-timing`, 3e26c55) |
 | coalescer ports after the one rebudget | no negative slack | every port positive in all four instances (runs/flat-timing-ports.rst) | | |
 | router DRC violations | 0 | 0 | 0 | 0 |
 | cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,119 (16 SRAMs) | 30,665 (2 regfiles) |
 | utilization at placement | 60% / 62% | 59.9% | 61.9% | |
-| SLVT share, routed netlist | <= 32% | 10.8% | 17.7% | 11.5% |
+| SLVT share, routed netlist | <= 32% | 10.8% | 17.7% | 20.8% |
 | outline | 3:2, fixed at RTL freeze | 71.496 x 191.448 um | 101.466 x 154.776 um | 260.82 x 391.23 um, 102,041 um2 |
 | channels between partitions | <= 12 um | | | 8.2 um |
-| clock skew between levels | within 30 ps | -1.8 to 0.0 ps SS, +5.5 to +6.9 ps FF | +4.1 ps SS, -7.4 ps FF | reference |
+| clock skew between levels | within 30 ps | +6.2 to +11.1 ps SS, +10.8 to +12.6 ps FF | +9.4 ps SS, -4.5 ps FF | reference |
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
-| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% | 100% and 99.7% |
-| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off) | 66.7% / 80% (testbench of 2cf3f5d; open) | 80% / 80% (testbench of 2cf3f5d; open) |
+| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% (sign-off) | 100% and 99.7% (sign-off bench run, 9ed394a) |
+| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off) | 86.7% / 100% (sign-off) | 86.7% / 80% (sign-off, b3a7055) |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
-| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | not reached (run 4) |
+| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 25.0% VDD, 25.2% VSS with partition power (sign-off, open) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-3.rst) | OPEN, mutants (runs/tlb_banks-signoff.rst) | no verdict: run 4 cut short at its corners check; equiv, parasitics and electrical open (runs/top-signoff-4.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-3.rst) | PASS (runs/tlb_banks-signoff.rst) | not signed off: run 5 fails ir (25%), with equiv, rtl, parasitics and electrical open as faults of the command; its process was stopped for memory after its mutants check, and the rest ran apart (runs/top-signoff-5.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,032 synthesized). The specification's sizes table gives the sweep.
 
 ## Open items
 
-- Top: no complete whole run since the AXI register change. The last one
-  passed slack, corners, lvs, grid, placement and crossings before it was
-  cut short. The 2,284 quadrant ports land on coalescer pins at the die edge,
-  where no top-level buffer fits and no wire is drawn, so the command finds
-  them unbuffered and without parasitics, and the 36 partition scan_in pins
-  fed by the top's chain-end flops fail its netlist comparisons (all listed
-  as faults of the command, with own checks standing in). Two AXI read
-  address ports (`axi_araddr[4]`, `axi_araddr[5]`) reach logic with no port
-  buffer, a real miss. The top's IR analysis with partition power is not yet
-  seen in a run.
-- `tlb_banks` and the top: the testbench catches 20 of 30 and 24 of 30
-  mutants against a bar of 85%. The survivors are mostly pseudo-LRU and
-  valid-bit writes of one bank at a wrong set or with one data bit wrong.
-- Testbench survivors of the coalescer mutants (12 and 28), which pass their
-  bars.
+- Top IR drop: with each partition counted at the power of its own sign-off
+  run, the top's static drop is 25% (175 mV at `u_tlb`). The load-return bus
+  window keeps the top's M7 straps off the middle 72 um of the centre column,
+  so `tlb_banks` and the two regfiles take their current through the few
+  straps beside it. The grid must gain M7 straps inside the window, with the
+  bus spread round them.
+- Top, faults of the command: the 2,284 quadrant ports land on coalescer
+  pins at the die edge, where no top-level buffer fits and no wire is drawn,
+  so the command finds them unbuffered and without parasitics, and the 36
+  partition scan_in pins fed by the top's chain-end flops fail its netlist
+  comparisons. Own checks stand in (coalescer port buffers, flat timing,
+  `make equiv` and the scan shift simulation).
+- Mutant survivors at every level pass their bars. Those left are read as
+  invisible at the ports (reset values rewritten before use, a memory's
+  consistent address permutation, a swap of the two retry pointers), or need
+  a same-edge case that no run yet reaches; none is proved equivalent, since
+  the prover runs out of time or memory.
 
 ## Documents
 
