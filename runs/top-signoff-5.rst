@@ -10,7 +10,10 @@ mutants check done, the run's own process was stopped by the machine's
 memory limit (the kernel's out-of-memory killer), while a CI trial with three
 mutant proofs ran beside it. It therefore printed no verdict. The checks it
 had not finished (drc, clocks, sdc, constrained, exceptions, levels and goals)
-were run apart on the same commit (``--only``), and record was not run.
+were started again on the same commit in a run of their own (``--only``),
+which had not ended when this record was written, so their results are not
+known. Record was not run, and ``runs/signoff.csv`` holds no figures of this
+run.
 
 .. code-block:: text
 

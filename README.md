@@ -54,7 +54,7 @@ an estimate.
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
 | static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 25.0% VDD, 25.2% VSS with partition power (sign-off, open) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-3.rst) | PASS (runs/tlb_banks-signoff.rst) | not signed off: run 5 fails ir (25%), with equiv, rtl, parasitics and electrical open as faults of the command; its process was stopped for memory after its mutants check, and the rest ran apart (runs/top-signoff-5.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-3.rst) | PASS (runs/tlb_banks-signoff.rst) | not signed off: run 5 fails ir (25%), with equiv, rtl, parasitics and electrical open as faults of the command; its process was stopped for memory after its mutants check, so drc, clocks, the constraint checks and levels have no result yet (runs/top-signoff-5.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,032 synthesized). The specification's sizes table gives the sweep.
