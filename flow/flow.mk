@@ -120,7 +120,7 @@ $(BUILD)/$1/floorplan/floorplan.odb: $(BUILD)/$1/floorplan/inputs.sha
 
 # POWER GRID
 $(BUILD)/$1/pdn/inputs.sha: FORCE $(BUILD)/$1/floorplan/floorplan.odb
-	$$(call digest,$$($1_LAYOUT_INPUTS) flow/pdn.tcl $(BUILD)/$1/floorplan/floorplan.odb,)
+	$$(call digest,$$($1_LAYOUT_INPUTS) flow/pdn.tcl flow/pins.tcl flow/bus_slots.tcl $(BUILD)/$1/floorplan/floorplan.odb,)
 
 $(BUILD)/$1/pdn/pdn.odb: $(BUILD)/$1/pdn/inputs.sha
 	$$(call run_layout,$(BUILD)/$1/pdn,flow/pdn.tcl,$(call layout_env,$1) INPUT_DB=$(BUILD)/$1/floorplan/floorplan.odb OUT_DIR=$(BUILD)/$1/pdn)

@@ -86,7 +86,8 @@ foreach bterm [$block getBTerms] {
 # LOAD-RETURN BUS
 # ldret_in enters on the north edge and ldret_out leaves on the south edge,
 # both on the middle M7 tracks of the centre column, which the bus keeps all
-# the way over tlb_banks.
+# the way over tlb_banks. These are first places: the power grid stage moves
+# each pin onto a track clear of the M7 straps.
 set bus_from [expr {$centre_x - $bus_window / 2}]
 set bus_to [expr {$centre_x + $bus_window / 2}]
 place_in_order north [ports_matching ldret_in*] [edge_slots north $bus_from $bus_to $bus_layer]
@@ -99,8 +100,8 @@ set north {}
 foreach pattern {l2_req_* l2_rsp_* clk rst_n aclk_phase scan_en scan_in* scan_out* axi_*} {
   lappend north {*}[ports_matching $pattern]
 }
-set centre_from [expr {$centre_x - $bus_window / 2 - 10}]
-set centre_to [expr {$centre_x + $bus_window / 2 + 10}]
+set centre_from [expr {$centre_x - $north_span / 2}]
+set centre_to [expr {$centre_x + $north_span / 2}]
 place_in_order north $north [edge_slots north $centre_from $centre_to $north_layers]
 
 foreach bterm [$block getBTerms] {

@@ -17,8 +17,13 @@ set bus_strip 1.08            ;# top-level rows between tlb_banks and the south 
 # PINS
 set quadrant_sides {q0 west q1 west q2 east q3 east}
 set north_layers {M5}
+set north_span 92             ;# width of the centre column's north edge that the other north ports share, um
 set bus_layer M7
-set bus_window 72             ;# middle M7 tracks of the centre column kept for ldret, um
+set bus_window 90             ;# middle of the centre column whose free M7 tracks carry ldret, um
+set bus_clearance 0.12        ;# from a bus track to an M7 strap's edge, um
+
+# POWER GRID
+set grid_anchor u_tlb         ;# partition whose supply pins the top's M7 and M8 straps meet
 
 # SCAN
 set scan_chains 4
