@@ -117,6 +117,26 @@ if {[llength $partitions]} {
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 
+# EDGE PINS
+# The ports on the north and south edges of the centre column stand on every
+# other track of their layer, so that the straps of that layer, kept clear of
+# them, ended short of the edge row: the M5 straps stopped 0.5 um below the
+# north edge, the top row's VDD rail had no via for 100 um, and the drop
+# reached 2.2% at clkbuf_0_clk there. Their places are cleared while the grid
+# is built, and they are placed again between the straps below.
+set edge_ports {}
+if {[info exists bus_window]} {
+  lappend edge_ports {*}[ports_matching ldret_in*] {*}[ports_matching ldret_out*]
+  foreach pattern $north_ports {
+    lappend edge_ports {*}[ports_matching $pattern]
+  }
+}
+foreach name $edge_ports {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+}
+
 pdngen
 
 # LOAD-RETURN BUS PINS
@@ -134,15 +154,22 @@ if {[info exists bus_window]} {
   set middle [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set from [expr {$middle - $bus_window / 2}]
   set to [expr {$middle + $bus_window / 2}]
-  # The floorplan's places are cleared first, since a pin placed onto
-  # another's place goes to the next track instead.
-  foreach name [concat [ports_matching ldret_in*] [ports_matching ldret_out*]] {
-    foreach bpin [[$block findBTerm $name] getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-  }
   place_in_order north [ports_matching ldret_in*] [strap_free_slots north $from $to $bus_layer $bus_clearance]
   place_in_order south [ports_matching ldret_out*] [strap_free_slots south $from $to $bus_layer $bus_clearance]
+  # The other north ports, in the floorplan's order, on the M5 tracks clear
+  # of the M5 straps.
+  set north {}
+  foreach pattern $north_ports {
+    lappend north {*}[ports_matching $pattern]
+  }
+  set from [expr {$middle - $north_span / 2}]
+  set to [expr {$middle + $north_span / 2}]
+  place_in_order north $north [strap_free_slots north $from $to [lindex $north_layers 0] $bus_clearance]
+}
+foreach name $edge_ports {
+  if {[llength [[$block findBTerm $name] getBPins]] == 0} {
+    error "port $name has no place after the power grid"
+  }
 }
 
 # RESULTS

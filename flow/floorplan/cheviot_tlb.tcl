@@ -95,9 +95,10 @@ place_in_order south [ports_matching ldret_out*] [edge_slots south $bus_from $bu
 
 # NORTH PORTS
 # The L2 link, AXI, clock, reset, phase and scan ports share M5 over the
-# centre column, west to east.
+# centre column, west to east. These too are first places, which the power
+# grid stage moves clear of the M5 straps.
 set north {}
-foreach pattern {l2_req_* l2_rsp_* clk rst_n aclk_phase scan_en scan_in* scan_out* axi_*} {
+foreach pattern $north_ports {
   lappend north {*}[ports_matching $pattern]
 }
 set centre_from [expr {$centre_x - $north_span / 2}]

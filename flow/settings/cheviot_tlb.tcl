@@ -18,9 +18,10 @@ set bus_strip 1.08            ;# top-level rows between tlb_banks and the south 
 set quadrant_sides {q0 west q1 west q2 east q3 east}
 set north_layers {M5}
 set north_span 92             ;# width of the centre column's north edge that the other north ports share, um
+set north_ports {l2_req_* l2_rsp_* clk rst_n aclk_phase scan_en scan_in* scan_out* axi_*}
 set bus_layer M7
 set bus_window 90             ;# middle of the centre column whose free M7 tracks carry ldret, um
-set bus_clearance 0.12        ;# from a bus track to an M7 strap's edge, um
+set bus_clearance 0.12        ;# from an edge pin's track to a supply strap's edge, um
 
 # POWER GRID
 set grid_anchor u_tlb         ;# partition whose supply pins the top's M7 and M8 straps meet
