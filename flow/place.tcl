@@ -85,18 +85,24 @@ global_placement -timing_driven -routability_driven -density $place_density
 # layer runs across. Each port buffer is therefore moved just north of
 # tlb_banks above its own pin, so that its wire runs straight down the bus
 # tracks. Left to the placer, the buffers sat beside tlb_banks and 20 wires
-# had no way to their pins.
+# had no way to their pins. Bit by bit they go to one of four row pairs in
+# turn: in one row, the 544 buffers made that row's rails the worst spot of
+# the top's static drop (1.3% at the row of output2098).
 if {[info exists bus_window]} {
   set tlb_box [[$block findInst u_tlb] getBBox]
   set bus_y [expr {[$tlb_box yMax] + round(($macro_halo + 1) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set index 0
   foreach name [ports_matching ldret_out*] {
+    set y [expr {$bus_y + ($index % 4) * 2 * $row_height}]
+    incr index
     set bterm [$block findBTerm $name]
     set pin_box [$bterm getBBox]
     foreach iterm [[$bterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set buffer [$iterm getInst]
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
-        $buffer setLocation $x $bus_y
+        $buffer setLocation $x $y
       }
     }
   }
