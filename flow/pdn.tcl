@@ -52,10 +52,10 @@ if {$top_layer ne "M6"} {
   # um from it, and the M8 straps, the top's supply pins, repeat at the 5.4
   # um pitch of the partition's M6 pins, each pair on either side of one VSS
   # and VDD pin row, so that every pin's current meets a via stack within
-  # half a micron. With M7 at 10.8 um and M8 at 21.6 um fixed from the die
-  # origin, the drop was 3.8%; an analysis of this grid with the macros'
-  # power alone put it at 0.8% on VDD and 0.9% on VSS (the specification,
-  # Floorplan). M8 carries no signal at the top.
+  # about a micron. M8 straps stand 1 um apart, the kit's spacing for M8
+  # edges longer than 1 um (M8.S.8), which the LEF's table does not hold.
+  # With M7 at 10.8 um and M8 at 21.6 um fixed from the die origin, the drop
+  # was 3.8% (the specification, Floorplan). M8 carries no signal at the top.
   set anchor [$block findInst $grid_anchor]
   if {$anchor eq "NULL" || [$anchor getOrient] ne "R0"} {
     error "the grid anchor $grid_anchor is missing or not in R0"
@@ -64,12 +64,12 @@ if {$top_layer ne "M6"} {
   set middle [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set m7_offset [expr {fmod($middle - 0.416 + 10 * 10.8, 10.8)}]
   set rows [expr {([lowest_pin_row $anchor VSS M6] + [lowest_pin_row $anchor VDD M6]) / 2}]
-  set m8_offset [expr {fmod($rows - 0.65 + 10 * 5.4, 5.4)}]
+  set m8_offset [expr {fmod($rows - 1.3 + 10 * 5.4, 5.4)}]
   puts "M7 straps from [format %.3f $m7_offset] um, M8 straps from [format %.3f $m8_offset] um"
   # Vias between M6 and M7 straps need a wider cut pitch than pdngen's own
   # to meet the V6 spacing rule of the kit.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset $m7_offset
-  add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 5.4 -offset $m8_offset
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset $m8_offset
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
 }
