@@ -515,12 +515,45 @@ logic strip, and its ports are on its north edge, facing the band.
 Partitions route M1 to M6 and the top up to M7. Partition grids are M1 and M2
 rails with M5 and M6 straps and supply pins on M6. The top adds M7 straps and M8
 straps, which are its supply pins. Static IR drop is shared as 0.8% inside a
-partition and 1.2% at the top. The middle 72 um of M7 tracks over the centre
-column are kept for the ``ldret`` bus from the north edge to the south edge,
-so the top's M7 straps leave that window out, and the top-level cells under it
-take their supply from M6 straps fed at both sides of the window. The top's
-core straps stop 1 um short of every partition, so that its wires can reach
-the partition pins at the partition edge.
+partition and 1.2% at the top.
+
+The top's drop is set by how the sign-off analysis loads a partition: each
+partition's current enters the top's grid at the middle of each of its M6
+supply pins, so ``tlb_banks`` (about 115 mW) draws its whole current along its
+vertical centre line, and each regfile (about 9 mW) at the middle of its M4
+pins. The top's grid is built for that:
+
+- M7 straps, 0.544 um wide, in VSS and VDD pairs 0.288 um apart every
+  10.8 um over the whole die, placed so that one pair stands either side of
+  the centre line of ``tlb_banks``, 0.14 um from it. The regfiles, one halo
+  either side of that line, fall under the neighbouring pairs.
+- M8 straps, the top's supply pins, 1.6 um wide, in pairs 1.0 um apart
+  every 5.4 um, the pitch of the ``tlb_banks`` M6 pins, each pair on either
+  side of one VSS and VDD pin row, so that every pin's current meets a via
+  stack within about a micron. The 1.0 um is the kit's spacing for M8 edges
+  longer than 1 um (rule M8.S.8 of its deck), which the technology LEF's
+  spacing table does not hold. M8 carries no signal at the top.
+- Over each regfile, M5 straps 0.312 um wide every 1.08 um and M6 straps
+  every 1.536 um, joined to the M7 pair above.
+
+The sign-off command's drop analysis gave 25% with the M7 straps kept out of
+a bus window, as an earlier floorplan did, and 3.8% with M7 straps every
+10.8 um and M8 every 21.6 um from the die origin (runs: Top power grid for
+the partitions' current).
+
+The ``ldret`` bus runs from the north edge to the south edge on the M7 tracks
+between those straps, within the middle 90 um of the centre column, on every
+other track of those that keep 0.12 um from a strap. The other north ports
+keep to the middle 92 um of the north edge, on the M5 tracks clear of the M5
+straps. The power grid stage clears the places of all these edge pins while
+it builds the grid and places them once the straps stand, since straps kept
+clear of pins on every other track end short of the edge and leave the edge
+row's rail without a via. The ``ldret_out`` port buffers stand just north of
+``tlb_banks`` above their pins, spread bit by bit over four row pairs, since
+in one row they made that row's rails the worst spot of the drop. The top's
+core straps stop 1 um short of every
+partition, so that its wires can reach the partition pins at the partition
+edge.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~

@@ -16,10 +16,14 @@ The block is hardened as four instances of one coalescer partition, the
 
 ![Routed top level](runs/cheviot_tlb_routed.png)
 
-**The design is not signed off.** The coalescer and `tlb_banks` partitions
-each give SIGNOFF PASS. The top does not: its static IR drop, now counted with
-the partitions' power, is 25% against 1.2%, and three items are faults of the
-command with own checks standing in. The open items stand in
+**The design is not signed off.** On this machine the coalescer gives
+SIGNOFF PASS; `tlb_banks` passes every check but its mutants (25 of 30 mutants caught, 83.3% against 85%), and
+so the top's whole run, which needs both partitions to pass, has not been
+made since the power grid change. The top's grid now feeds the partitions'
+current (static drop 0.87% on VDD and 0.95% on VSS against 1.2%, from 25%), and the top's
+layout checks that have run on it pass in runs of their own, but for the
+listed faults of the command, where own checks stand in; its clock,
+constraint, gatesim and drc checks have no result on this layout yet. The open items stand in
 `signoff/pending` with their figures, and the list below sums them up.
 
 The RTL is frozen at commit a9effb9 (the specification, Outline at RTL
@@ -27,46 +31,53 @@ freeze).
 
 ## Targets and results
 
-Flow figures are from the layouts of commit 3e26c55 (the partitions unchanged
+Flow figures are from the layouts of commit 06f9d60 (the partitions unchanged
 since 68e005c), rebuilt from a clean checkout on this machine, and the
-sign-off figures from the whole runs named in each row; run records are in
+sign-off figures from the runs named in each row; run records are in
 `runs/`. Setup is at SS and hold at FF, with extracted wires. The SRAM and
 regfile views are typical-only, so every figure that times or powers them is
 an estimate.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, 68e005c) | +5.2 ps (sign-off, 9ed394a) | +9.7 ps (flow); every slack item passes (sign-off, b3a7055) |
-| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +10.7 ps (sign-off) | +11.7 ps (flow); passes (sign-off) |
-| flat timing across the levels | >= 0 ps | | | setup +2.0 ps SS, hold +23.5 ps SS and +8.5 ps FF (`make flat-timing`, 3e26c55) |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, fc76127) | +5.2 ps (sign-off, fc76127) | +8.3 ps (flow, 06f9d60); every slack item passes (command's slack check, 06f9d60) |
+| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +10.7 ps (sign-off) | +10.3 ps (flow); passes (command's slack check) |
+| flat timing across the levels | >= 0 ps | | | setup +13.3 ps SS, hold +8.7 ps SS and +8.5 ps FF (`make flat-timing`, 06f9d60) |
 | coalescer ports after the one rebudget | no negative slack | every port positive in all four instances (runs/flat-timing-ports.rst) | | |
 | router DRC violations | 0 | 0 | 0 | 0 |
 | cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,119 (16 SRAMs) | 30,665 (2 regfiles) |
 | utilization at placement | 60% / 62% | 59.9% | 61.9% | |
-| SLVT share, routed netlist | <= 32% | 10.8% | 17.7% | 20.8% |
+| SLVT share, routed netlist | <= 32% | 10.8% | 17.7% | 18.4% |
 | outline | 3:2, fixed at RTL freeze | 71.496 x 191.448 um | 101.466 x 154.776 um | 260.82 x 391.23 um, 102,041 um2 |
 | channels between partitions | <= 12 um | | | 8.2 um |
 | clock skew between levels | within 30 ps | +6.2 to +11.1 ps SS, +10.8 to +12.6 ps FF | +9.4 ps SS, -4.5 ps FF | reference |
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
 | coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% (sign-off) | 100% and 99.7% (sign-off bench run, 9ed394a) |
-| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off) | 86.7% / 100% (sign-off) | 86.7% / 80% (sign-off, b3a7055) |
+| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off, fc76127) | 83.3% / 100% (whole run, fc76127; fails) | 86.7% / 80% (sign-off, b3a7055) |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
-| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 25.0% VDD, 25.2% VSS with partition power (sign-off, open) |
+| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 0.87% VDD, 0.95% VSS with partition power (command's power and ir checks, 06f9d60) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (runs/coalescer-signoff-3.rst) | PASS (runs/tlb_banks-signoff.rst) | not signed off: run 5 fails ir (25%), with equiv, rtl, parasitics and electrical open as faults of the command; its process was stopped for memory after its mutants check, so drc, clocks, the constraint checks and levels have no result yet (runs/top-signoff-5.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | FAIL on mutants only (fc76127, runs/partition-reruns.rst) | no whole run since the grid change; every layout check of the command passes or is a listed fault of the command (06f9d60, runs/top-power-grid.rst); drc has not run to its end at the top |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,032 synthesized). The specification's sizes table gives the sweep.
 
 ## Open items
 
-- Top IR drop: with each partition counted at the power of its own sign-off
-  run, the top's static drop is 25% (175 mV at `u_tlb`). The load-return bus
-  window keeps the top's M7 straps off the middle 72 um of the centre column,
-  so `tlb_banks` and the two regfiles take their current through the few
-  straps beside it. The grid must gain M7 straps inside the window, with the
-  bus spread round them.
+- Top IR drop: the sign-off analysis feeds each partition's current into the
+  middle of its supply pins. The top's grid now has M7 pairs either side of
+  the `tlb_banks` centre line, M8 supply pins on its pin rows every 5.4 um,
+  a denser grid over the regfiles, and the edge pins between the straps; the
+  drop is 0.87% on VDD and 0.95% on VSS (runs/top-power-grid.rst), from 25% with the straps kept
+  out of the bus window.
+- `tlb_banks` mutants: the whole run on this machine catches 25 of 30
+  (83.3%, at least 85), and so does its bench run. Survivor 13 inverts one
+  bit of a constant that bank 1 writes into its valid array. It was caught
+  in the passing run at 9ed394a, with the testbench before f6d2db1; every
+  test passes with it now, and it needs a test of its own.
+- Top: no whole run since the grid change, and its drc check has never run
+  to its end (216 windows, about two hours at six jobs).
 - Top, faults of the command: the 2,284 quadrant ports land on coalescer
   pins at the die edge, where no top-level buffer fits and no wire is drawn,
   so the command finds them unbuffered and without parasitics, and the 36
