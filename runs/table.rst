@@ -230,3 +230,13 @@ the stage's report.
      - 0
      - 75,990
      - 3e26c55
+   * - top-power-grid
+     - cheviot_tlb (grid for the partitions' current, edge pins between straps)
+     - eco
+     - 8.3
+     - 0.0
+     - 10.3
+     - 0 edges
+     - 0
+     - 75,939
+     - 06f9d60
