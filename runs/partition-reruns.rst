@@ -29,14 +29,11 @@ passed, drc passed on its sampled windows).
            note: survivor 13 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of g_bank[1].u_state.valid (Yosys's $memwr_v2, pin DATA, bit 0 of 4)
 
 The survivors are 13, 17, 19, 20 and 23. Survivors 17, 19, 20 and 23 are
-those of the passing run at 9ed394a (runs/tlb_banks-signoff.rst). Survivor 13
-was caught there, with the testbench of 5132d35; this run used the testbench
-of f6d2db1, whose replacement test runs its eviction plan in odd sets with
-the halves of the tree swapped.
-Its bench run with mutant 13 ran every test to BENCH PASS, with no time-out,
-so the survivor is the testbench's, not the machine's. It writes a 1 into
-one way's bit of a constant that bank 1 writes into its valid array, and it
-needs a test of its own; until then the item stands in the pending list.
+those of the passing run at 9ed394a (runs/tlb_banks-signoff.rst), which
+caught 26 of 30. That run's list of mutants was not kept, so whether its
+mutant 13 was this same change is not known. Its bench run with mutant 13 ran
+every test to BENCH PASS, with no time-out. A later reading of the command's
+mutated netlist (below, run at c3a7b96) shows that no test can catch it.
 
 The equivalence proofs of the survivors were stopped by the kernel's
 out-of-memory killer (two Yosys processes of 15.6 GB and 12.8 GB), while the
@@ -50,3 +47,38 @@ The bench run that CI makes (``--only lock,design,bench,coverage,mutants``)
 was repeated on the same commit: it fails the same way, with the same five
 survivors (25 of 30, 83.3%). The item stands in the pending list with these
 figures.
+
+tlb_banks again, at c3a7b96
+---------------------------
+
+The partition was run whole again at c3a7b96 (its sources and layout
+unchanged since fc76127), alone on the machine, at six jobs and with
+``--record``: SIGNOFF OPEN in 113 minutes, 26 checks passed, and mutants
+open on its pending row, with the same figures as at fc76127 (setup +5.2 ps,
+hold +10.7 ps, power 115.32 mW, coverage passed) and the same five
+survivors.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 6800 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for equivalence: yosys had not finished after 15 minutes (patience = 3 triples every time-out)
+           note: survivors were not tried for differences that no output uses: yosys exited with -9: 7. Executing OPT_EXPR pass (perform const folding).
+   SIGNOFF OPEN tlb_banks (not signed off): 26 passed; open: mutants
+
+Survivor 13 was read in the command's mutated netlist (``mutants/mutated.v``
+of this run). The synthesized valid array of each bank is written bit by bit:
+each write port has a constant set address, a constant data word and a mask
+of one way's bit. Mutant 13 inverts data bit 0 of one of bank 1's ports, and
+its inverted net (``1 ^ on[13]``) has no load in the netlist, since that
+port's mask selects another bit. The mutant therefore changes nothing that
+the simulator runs, and no test can catch it.
+
+The command replaces such a mutant only when its proof shows it, and neither
+of its two analyses ended: the equivalence proof stopped at its 15-minute
+time-out, and the analysis of differences that no output uses was stopped
+by the kernel's out-of-memory killer. At that moment three Yosys processes
+held 12.3, 14.8 and 15.1 GB of the machine's 47 GB, with only this run on
+the machine. The item stays in the pending list as a fault of the command on
+a design of this size; the configuration's ``patience`` setting and a run at
+fewer jobs are the next things to try.
