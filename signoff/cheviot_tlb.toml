@@ -1,6 +1,11 @@
 include = "signoff/cheviot_tlb.limits.toml"
 design = "designs/cheviot_tlb.json"
 
+# Every tool time-out of the command taken three times: the constraint
+# audit of the routed top searches each of its 3,683 ports before and after
+# the exceptions, which outlasted the default hour (runs/top-signoff-6.rst).
+patience = 3
+
 [files]
 synth = "build/cheviot_tlb/synth/netlist.v"
 def = "build/cheviot_tlb/eco/final.def"
