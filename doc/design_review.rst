@@ -92,4 +92,4 @@ Bench runs are named by their plusargs (``test=NAME``).
      - The top's IR-drop analysis has no current for the five partitions, so the top passes almost unloaded.
      - medium
      - The sign-off command adds each hardened block's power from the block's own sign-off run to the top's IR-drop analysis unless a figure is given, and the top's run needs those runs. The top's limits therefore name only the regfiles. The first whole run of the top that reached this check (commit b3a7055) counted the partitions and found a drop of 25%, because the M7 straps stayed out of the load-return bus window over ``tlb_banks`` and the regfiles. The analysis feeds each partition's current into the middle of its supply pins, so the top's grid now puts M7 pairs either side of the ``tlb_banks`` centre line and M8 supply pins on its pin rows, with a denser grid over the regfiles and the edge pins between the straps (Floorplan in the specification). The command's power and ir checks on the layout of commit 06f9d60 give 0.87% on VDD and 0.95% on VSS, within the 1.2%.
-     - the command's power and ir checks (06f9d60); the top's whole run is still to come
+     - the command's power and ir checks (06f9d60) and its ir check in the top's whole run at c3a7b96 (0.88% VDD, 0.95% VSS)

@@ -17,14 +17,18 @@ The block is hardened as four instances of one coalescer partition, the
 ![Routed top level](runs/cheviot_tlb_routed.png)
 
 **The design is not signed off.** On this machine the coalescer gives
-SIGNOFF PASS; `tlb_banks` passes every check but its mutants (25 of 30 mutants caught, 83.3% against 85%, with one survivor that no test can catch and that the command cannot prove so here), and
-so the top's whole run, which needs both partitions to pass, has not been
-made since the power grid change. The top's grid now feeds the partitions'
-current (static drop 0.87% on VDD and 0.95% on VSS against 1.2%, from 25%), and the top's
-layout checks that have run on it pass in runs of their own, but for the
-listed faults of the command, where own checks stand in; its clock,
-constraint, gatesim and drc checks have no result on this layout yet. The open items stand in
-`signoff/pending` with their figures, and the list below sums them up.
+SIGNOFF PASS. `tlb_banks` passes every check but its mutants (25 of 30
+caught, 83.3% against 85%), with one survivor that no test can catch and
+that the command cannot prove so here; its run is therefore OPEN. The top's
+first whole run since the power grid change (c3a7b96, runs/top-signoff-6.rst)
+passes timing in both modes at every corner, IR drop with the partitions'
+power (0.88% VDD, 0.95% VSS against 1.2%), drc, gatesim, bench, coverage and
+mutants. It fails because the command's constraint audit of the routed top
+outlasted its one-hour time-out (sdc, clocks, constrained, exceptions; the
+configuration now gives it three), and is open on the `tlb_banks` run and on
+four listed faults of the command, where own checks stand in. The open
+items stand in `signoff/pending` with their figures, and the list below sums
+them up.
 
 The RTL is frozen at commit a9effb9 (the specification, Outline at RTL
 freeze).
@@ -32,7 +36,7 @@ freeze).
 ## Targets and results
 
 Flow figures are from the layouts of commit 06f9d60 (the partitions unchanged
-since 68e005c), rebuilt from a clean checkout on this machine, and the
+since 68e005c), rebuilt on this machine at c3a7b96, and the
 sign-off figures from the runs named in each row; run records are in
 `runs/`. Setup is at SS and hold at FF, with extracted wires. The SRAM and
 regfile views are typical-only, so every figure that times or powers them is
@@ -40,8 +44,8 @@ an estimate.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, fc76127) | +5.2 ps (sign-off, fc76127) | +8.3 ps (flow, 06f9d60); every slack item passes (command's slack check, 06f9d60) |
-| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +10.7 ps (sign-off) | +10.3 ps (flow); passes (command's slack check) |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, fc76127) | +5.2 ps (sign-off, fc76127) | +4.8 ps (sign-off, c3a7b96; +8.3 ps in the flow) |
+| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +10.7 ps (sign-off) | +5.4 ps (sign-off, c3a7b96) |
 | flat timing across the levels | >= 0 ps | | | setup +13.3 ps SS, hold +8.7 ps SS and +8.5 ps FF (`make flat-timing`, 06f9d60) |
 | coalescer ports after the one rebudget | no negative slack | every port positive in all four instances (runs/flat-timing-ports.rst) | | |
 | router DRC violations | 0 | 0 | 0 | 0 |
@@ -53,24 +57,18 @@ an estimate.
 | clock skew between levels | within 30 ps | +6.2 to +11.1 ps SS, +10.8 to +12.6 ps FF | +9.4 ps SS, -4.5 ps FF | reference |
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
-| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% (sign-off) | 100% and 99.7% (sign-off bench run, 9ed394a) |
-| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off, fc76127) | 83.3% / 100% (whole run, c3a7b96; open, a fault of the command) | 86.7% / 80% (sign-off, b3a7055) |
+| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% (sign-off) | 100% and 99.7% (sign-off, c3a7b96) |
+| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off, fc76127) | 83.3% / 100% (whole run, c3a7b96; open, a fault of the command) | 86.7% / 80% (sign-off, c3a7b96) |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
-| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 0.87% VDD, 0.95% VSS with partition power (command's power and ir checks, 06f9d60) |
+| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 0.88% VDD, 0.95% VSS with partition power (sign-off, c3a7b96) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | OPEN on mutants only (c3a7b96, runs/partition-reruns.rst) | no whole run since the grid change; every layout check of the command passes or is a listed fault of the command (06f9d60, runs/top-power-grid.rst); drc has not run to its end at the top |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | OPEN on mutants only (c3a7b96, runs/partition-reruns.rst) | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,032 synthesized). The specification's sizes table gives the sweep.
 
 ## Open items
 
-- Top IR drop: the sign-off analysis feeds each partition's current into the
-  middle of its supply pins. The top's grid now has M7 pairs either side of
-  the `tlb_banks` centre line, M8 supply pins on its pin rows every 5.4 um,
-  a denser grid over the regfiles, and the edge pins between the straps; the
-  drop is 0.87% on VDD and 0.95% on VSS (runs/top-power-grid.rst), from 25% with the straps kept
-  out of the bus window.
 - `tlb_banks` mutants: the whole run at c3a7b96 catches 25 of 30 (83.3%,
   at least 85). Survivor 13 inverts a data bit of a write port of bank 1's
   valid array that the port's mask leaves out, so in the command's own
@@ -79,15 +77,17 @@ an estimate.
   its prover timed out and its second analysis was killed for memory. The
   item is listed as a fault of the command; a run with more patience and
   fewer jobs is still to be tried.
-- Top: no whole run since the grid change, and its drc check has never run
-  to its end (216 windows, about two hours at six jobs).
+- Top: the constraint audit of the routed top (sdc, clocks, constrained,
+  exceptions) searches every port before and after the exceptions and did
+  not finish within the command's hour; the configuration now sets
+  `patience = 3`, and the next whole run is to show its result.
 - Top, faults of the command: the 2,284 quadrant ports land on coalescer
   pins at the die edge, where no top-level buffer fits and no wire is drawn,
   so the command finds them unbuffered and without parasitics, and the 36
   partition scan_in pins fed by the top's chain-end flops fail its netlist
   comparisons. Own checks stand in (coalescer port buffers, flat timing,
   `make equiv` and the scan shift simulation).
-- Mutant survivors at every level pass their bars. Those left are read as
+- Mutant survivors of the coalescer and the top pass their bars. Those left are read as
   invisible at the ports (reset values rewritten before use, a memory's
   consistent address permutation, a swap of the two retry pointers), or need
   a same-edge case that no run yet reaches; none is proved equivalent, since
