@@ -77,7 +77,7 @@ the simulator runs, and no test can catch it.
 The command replaces such a mutant only when its proof shows it, and neither
 of its two analyses ended: the equivalence proof stopped at its 15-minute
 time-out, and the analysis of differences that no output uses was stopped
-by the kernel's out-of-memory killer. At that moment three Yosys processes
+by the kernel's out-of-memory killer. At that moment three of its prover processes
 held 12.3, 14.8 and 15.1 GB of the machine's 47 GB, with only this run on
 the machine. The item stays in the pending list as a fault of the command on
 a design of this size; the configuration's ``patience`` setting and a run at

@@ -77,7 +77,7 @@ Figures
 - Mutants 26 of 30 (86.7%, at least 85) and control 16 of 20 (80%, at
   least 70), with the survivors of the earlier runs (11, 17, 20 and 26;
   control 96, 97, 99 and 100), read in the pending list. Neither proof ended:
-  the equivalence proof's Yosys was killed for memory and the other analysis
+  the equivalence proof was killed for memory and the other analysis
   timed out.
 - drc: the first run of the check to its end at the top. It passed on the
   216 windows that it drew.
