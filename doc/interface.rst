@@ -391,3 +391,118 @@ Requests that meet
      - taken once ready is high, handled normally
    * - an L2 response after a core reset for a request from before it
      - not allowed: the L2 TLB is reset with the core
+
+Ports of the ``tlb_banks`` partition
+------------------------------------
+
+This is what the ports of the ``tlb_banks`` partition show, for a testbench of
+the partition alone. The top drives these ports from its band and uses them as
+the pipeline table in the specification gives (B17 and B18); the array, its
+word, the fill way and the tree pseudo-LRU are those of the specification's
+section "TLB array". Bank b (0 to 3) owns slice b of each bus: ``op_kind[2*b
++: 2]``, ``op_vpn[30*b +: 30]``, ``op_vmid[8*b +: 8]``, ``op_data[33*b +:
+33]`` and ``res_ppn[28*b +: 28]``. The banks share nothing but ``clk``,
+``rst_n`` and ``inv_all``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.41 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, synchronous (registered in the top)
+   * - ``op_valid``
+     - in
+     - 4
+     - bank b takes an operation in this cycle
+   * - ``op_kind``
+     - in
+     - 2 per bank
+     - 0 lookup, 1 fill, 2 invalidate page, 3 invalidate VMID (one set)
+   * - ``op_vpn``
+     - in
+     - 30 per bank
+     - vpn[31:2]: bits 6:0 are the set (vpn[8:2]), bits 29:7 the tag (vpn[31:9]); kind 3 uses the set alone
+   * - ``op_vmid``
+     - in
+     - 8 per bank
+     - VMID of the operation
+   * - ``op_data``
+     - in
+     - 33 per bank
+     - fill word {permissions[3:0], fault, ppn[27:0]}; read only by a fill
+   * - ``inv_all``
+     - in
+     - 1
+     - clear every way of every bank
+   * - ``res_valid``
+     - out
+     - 4
+     - a lookup result of bank b, one cycle
+   * - ``res_hit``
+     - out
+     - 4
+     - that lookup hit
+   * - ``res_fault``
+     - out
+     - 4
+     - fault bit of the hitting entry
+   * - ``res_ppn``
+     - out
+     - 28 per bank
+     - ppn of the hitting entry
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - 1, 4, 4
+     - scan; ``scan_en`` is 0 in functional use, and ``scan_out`` is 0 until the chains are inserted in layout
+
+Every input is taken at the rising edge of ``clk`` that ends the cycle in which
+it is presented; call that cycle t. A bank takes one operation a cycle, and
+operations in successive cycles are all taken.
+
+- Lookup (kind 0) in cycle t: in cycle t+2, ``res_valid[b]`` is 1 for one
+  cycle, and ``res_hit[b]`` says whether a valid way of the set holds the
+  operation's tag and VMID. On a hit, ``res_fault[b]`` and the bank's
+  ``res_ppn`` give that way's fault bit and ppn. In every other case
+  (``res_valid[b]`` 0, or a miss) ``res_hit[b]``, ``res_fault[b]`` and the
+  bank's ``res_ppn`` are 0. A lookup in cycle t sees every fill and
+  ``inv_all`` presented before t and every invalidation presented before t, on
+  its set. Apart from a reset, nothing presented after t changes its result.
+- Fill (kind 1) in cycle t: writes {tag, VMID, ``op_data``} into one way of the
+  set and marks it valid at the end of t. The way is the lowest-numbered way
+  that is invalid at the start of t, else the pseudo-LRU victim. A way that an
+  invalidation presented in t-1 clears is still valid at the start of t. The
+  top never fills a {tag, VMID} that is valid in the set, and a testbench
+  must not either.
+- Invalidate page (kind 2) in cycle t: at the end of t+1, the valid way of the
+  set holding the operation's tag and VMID, if any, becomes invalid.
+- Invalidate VMID (kind 3) in cycle t: at the end of t+1, every valid way of
+  the set holding the operation's VMID becomes invalid, whatever its tag.
+- ``inv_all`` in cycle t: every way of every bank is invalid at the end of t.
+  A lookup presented in t misses, and a fill presented in t leaves its way
+  invalid.
+- Pseudo-LRU: a fill in cycle t updates its set's tree at the end of t. A
+  lookup in cycle t that hits updates the tree at the end of t+2. A fill
+  presented in t+1 or t+2 to the same set therefore picks its victim without
+  that hit; where the fill in t+2 and the hit write the same tree bit, the
+  fill's value stays.
+- When updates of one way land on one edge: ``inv_all`` wins over a fill, and
+  a fill that makes a way valid wins over an invalidation that clears it. The
+  fill in cycle t and an invalidation from cycle t-1 meet on one way when the
+  set is full and the victim is the way that the invalidation clears: that way
+  then holds the fill's page, valid.
+- ``rst_n`` low at an edge makes every way invalid, sets every tree bit to 0
+  and drops any lookup result not yet given. Operations presented while
+  ``rst_n`` is low are lost. From the second edge with ``rst_n`` low on, the
+  outputs keep to these rules, whatever the state before. The array's words are not cleared, and are not
+  seen, since a word counts only while its way is valid.
+- A lookup never changes the valid bits. Invalidations and ``inv_all`` leave the
+  tree alone. The permissions are stored and never reported.

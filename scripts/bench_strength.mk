@@ -28,3 +28,28 @@ endef
 
 $(eval $(call bench_case_rule,unchanged,,PASS))
 $(foreach case,$(BENCH_CASES),$(eval $(call bench_case_rule,$(case),tests/cases/$(case).patch,FAIL)))
+
+# UNIT BENCH STRENGTH
+# The unit bench of tlb_banks must fail on the same hand mutations, and on
+# tests/cases/unit_*.patch, which break a rule in one set and way alone.
+UNIT_CASES := $(BENCH_CASES) $(sort $(basename $(notdir $(wildcard tests/cases/unit_*.patch))))
+UNIT_STRENGTH := $(BUILD)/unit_strength
+UNIT_RTL := rtl/sram_128x64.sv rtl/tlb_bank_state.sv rtl/tlb_banks.sv
+
+.PHONY: unit-cases $(addprefix unit-case-,$(UNIT_CASES))
+
+unit-cases: $(addprefix unit-case-,$(UNIT_CASES))
+
+# $1 case
+define unit_case_rule
+unit-case-$1:
+	@rm -rf $(UNIT_STRENGTH)/$1 && mkdir -p $(UNIT_STRENGTH)/$1 && cp -r rtl $(UNIT_STRENGTH)/$1/rtl
+	@patch -s -p1 -d $(UNIT_STRENGTH)/$1 < tests/cases/$1.patch || { echo "$1: patch does not apply"; exit 1; }
+	$$(call run_bench_sim,$(UNIT_STRENGTH)/$1,tlb_banks_tb,models/fakeram7_128x64.sv \
+	  $$(addprefix $(UNIT_STRENGTH)/$1/,$(UNIT_RTL)) tb/tlb_banks_tb.sv,+test=directed +period_ns=0.709)
+	@verdict=$$$$(grep -E '^BENCH (PASS|FAIL)' $(UNIT_STRENGTH)/$1/sim.log | tail -1 | cut -d' ' -f2); \
+	  echo "unit $1: $$$${verdict:-no verdict}"; \
+	  [ "$$$$verdict" = "FAIL" ]
+endef
+
+$(foreach case,$(UNIT_CASES),$(eval $(call unit_case_rule,$(case))))
