@@ -82,3 +82,40 @@ held 12.3, 14.8 and 15.1 GB of the machine's 47 GB, with only this run on
 the machine. The item stays in the pending list as a fault of the command on
 a design of this size; the configuration's ``patience`` setting and a run at
 fewer jobs are the next things to try.
+
+tlb_banks with its own bench, at 5750dba
+----------------------------------------
+
+Survivor 23 of the runs above holds one bank's fill priority over a clear
+at one set and way: in the command's mutated netlist, the fill of way 3 of
+set 42 in bank 3 no longer wins over an invalidation that clears that way on
+the same edge. The top-level bench reaches that meeting only in sets 15 to
+23 of each bank (its same-edge trials), so no run saw it. The partition now
+has a bench of its own (``tb/tlb_banks_tb.sv``), written from the interface
+document's section on its ports, which meets every way of every set of the
+four banks with an invalidation by page and by VMID on the edge of a fill
+(4,097 meetings in the directed run, 17,315 cycles, 0.54 s). The
+configuration lists it as an extra bench, so that it counts for the level's
+coverage and mutants.
+
+The same change, written into a copy of the RTL for bank 3, set 42 and way
+3 alone, was run with the directed run and ended in BENCH FAIL:
+
+.. code-block:: text
+
+   ERROR: tb/tlb_banks_tb.sv:353: cycle 7335 bank 3 set 42 way 3: lookup of cycle 7333 wants valid 1 hit 1 fault 1 ppn 3a71ab8, sees valid 1 hit 0 fault 0 ppn 0000000
+   BENCH FAIL
+
+``make unit-cases`` runs the bench on the hand mutations of the TLB array.
+It fails on four of the five, and on a copy where the rule is broken in set
+77, way 1 alone (``tests/cases/unit_fill_over_clear_one_way.patch``). It
+passes ``bench_hit_touch_pair`` (a hit's tree update written also into the
+neighbouring set of bank 1), which the top-level bench fails (``make
+bench-case-bench_hit_touch_pair``, run at 5750dba).
+
+Survivors 17, 19 and 20 leave a tree bit out of the core reset or reset it
+to 1: 17 in every set of bank 0, 19 the root of set 52 in bank 3, 20 the
+right child of set 88 in bank 2. Each tree bit is written by a fill before
+its set is first full (a fill to way 2 or 3 writes the right child, to way 0
+or 1 the left, and every fill the root), so these are equivalent by reading,
+not proved. Survivor 13 is the masked write bit read above.

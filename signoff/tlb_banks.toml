@@ -20,6 +20,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first placement"
 
+# The partition's own bench drives every set and way of the four banks, which
+# the top's bench reaches only in part (Ports of the tlb_banks partition in the
+# interface document).
+[[extra_bench]]
+top = "tlb_banks_tb"
+files = ["tb/tlb_banks_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]

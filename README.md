@@ -17,9 +17,14 @@ The block is hardened as four instances of one coalescer partition, the
 ![Routed top level](runs/cheviot_tlb_routed.png)
 
 **The design is not signed off.** On this machine the coalescer gives
-SIGNOFF PASS. `tlb_banks` passes every check but its mutants (25 of 30
-caught, 83.3% against 85%), with one survivor that no test can catch and
-that the command cannot prove so here; its run is therefore OPEN. The top's
+SIGNOFF PASS. `tlb_banks` passed every check but its mutants in its last
+whole run (c3a7b96: 25 of 30 caught, 83.3% against 85%), so that run is
+OPEN. One of its survivors breaks the fill-over-clear rule at a set and way
+that the top-level bench never reaches. The partition now has a bench of its
+own, which drives that rule at every way and fails on the same change
+(runs/partition-reruns.rst), so the item has left the pending list. A whole
+run with it was started at 5750dba and had not reached its mutants when this
+table was written. The top's
 first whole run since the power grid change (c3a7b96, runs/top-signoff-6.rst)
 passes timing in both modes at every corner, IR drop with the partitions'
 power (0.88% VDD, 0.95% VSS against 1.2%), drc, gatesim, bench, coverage and
@@ -58,25 +63,23 @@ an estimate.
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
 | coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% (sign-off) | 100% and 99.7% (sign-off, c3a7b96) |
-| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off, fc76127) | 83.3% / 100% (whole run, c3a7b96; open, a fault of the command) | 86.7% / 80% (sign-off, c3a7b96) |
+| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off, fc76127) | 83.3% / 100% (whole run, c3a7b96); survivor 23 since caught by the partition's bench (5750dba, runs/partition-reruns.rst), which makes 26 of 30 | 86.7% / 80% (sign-off, c3a7b96) |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
 | static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 0.88% VDD, 0.95% VSS with partition power (sign-off, c3a7b96) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | OPEN on mutants only (c3a7b96, runs/partition-reruns.rst) | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | OPEN on mutants only (c3a7b96, runs/partition-reruns.rst); the run at 5750dba not yet at its end | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,032 synthesized). The specification's sizes table gives the sweep.
 
 ## Open items
 
-- `tlb_banks` mutants: the whole run at c3a7b96 catches 25 of 30 (83.3%,
-  at least 85). Survivor 13 inverts a data bit of a write port of bank 1's
-  valid array that the port's mask leaves out, so in the command's own
-  mutated netlist the inverted net drives nothing and no test can catch it.
-  The command replaces such a mutant only by a proof, and on this machine
-  its prover timed out and its second analysis was killed for memory. The
-  item is listed as a fault of the command; a run with more patience and
-  fewer jobs is still to be tried.
+- `tlb_banks` whole run with the partition's bench: not yet run to its end.
+  Of its survivors at c3a7b96, 13 is a masked write bit that drives nothing
+  in the command's mutated netlist, and 17, 19 and 20 leave tree bits out of
+  the core reset, which every set rewrites before it is first full; none is
+  proved, since the command's prover timed out and its second analysis ran
+  out of memory.
 - Top: the constraint audit of the routed top (sdc, clocks, constrained,
   exceptions) searches every port before and after the exceptions and did
   not finish within the command's hour; the configuration now sets
@@ -118,8 +121,15 @@ flat-timing`) and the equivalence of each routed netlist with its RTL (`make
 equiv`). Each own check also runs on a bad input and must fail there. `make
 model` runs the protocol models (outside CI, with the Debian package rumur).
 `make signoff` builds every level and runs the whole sign-off and the own
-checks. `make bench-cases` shows the testbench failing on three hand
-mutations of the TLB array (`tests/cases/bench_*.patch`).
+checks. `make bench-cases` shows the testbench failing on the hand
+mutations of the TLB array (`tests/cases/bench_*.patch`). `make unit-bench`
+runs the bench of the `tlb_banks` partition alone (`tb/tlb_banks_tb.sv`,
+written from the interface document's section on the partition's ports),
+which the sign-off command also runs for that level's coverage and mutants.
+`make unit-cases` shows it failing on the same hand mutations but one, and on
+a rule broken in a single set and way (`tests/cases/unit_*.patch`). The one
+that it misses, a hit's tree update also written into the neighbouring set of
+one bank (`bench_hit_touch_pair`), is caught by the top-level bench.
 
 The sign-off tool is the machine's `signoff` command (version 1.6d). Only its
 SIGNOFF PASS signs a level off. The project's own checks cover what it does
