@@ -28,10 +28,13 @@ table was written. The top's
 first whole run since the power grid change (c3a7b96, runs/top-signoff-6.rst)
 passes timing in both modes at every corner, IR drop with the partitions'
 power (0.88% VDD, 0.95% VSS against 1.2%), drc, gatesim, bench, coverage and
-mutants. It fails because the command's constraint audit of the routed top
-outlasted its one-hour time-out (sdc, clocks, constrained, exceptions; the
-configuration now gives it three), and is open on the `tlb_banks` run and on
-four listed faults of the command, where own checks stand in. The open
+mutants. It failed because the command's constraint audit of the routed top
+outlasted its one-hour time-out. With three hours (`patience = 3`), the
+four constraint checks (sdc, clocks, constrained, exceptions) then passed
+every item on the same layout in a run of their own at 29e5c41
+(runs/top-constraint-audit.rst). The top is also open on the `tlb_banks`
+run and on four listed faults of the command, where own checks stand in.
+The open
 items stand in `signoff/pending` with their figures, and the list below sums
 them up.
 
@@ -67,7 +70,7 @@ an estimate.
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
 | static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 0.88% VDD, 0.95% VSS with partition power (sign-off, c3a7b96) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | OPEN on mutants only (c3a7b96, runs/partition-reruns.rst); the run at 5750dba not yet at its end | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | OPEN on mutants only (c3a7b96, runs/partition-reruns.rst); the run at 5750dba not yet at its end | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass. The four constraint checks pass with `patience = 3` (`--only`, 29e5c41, runs/top-constraint-audit.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,032 synthesized). The specification's sizes table gives the sweep.
@@ -80,10 +83,8 @@ an estimate.
   the core reset, which every set rewrites before it is first full; none is
   proved, since the command's prover timed out and its second analysis ran
   out of memory.
-- Top: the constraint audit of the routed top (sdc, clocks, constrained,
-  exceptions) searches every port before and after the exceptions and did
-  not finish within the command's hour; the configuration now sets
-  `patience = 3`, and the next whole run is to show its result.
+- Top: no whole run yet with `patience = 3`. The constraint audit alone
+  takes about three hours on the routed top, where it passed every item.
 - Top, faults of the command: the 2,284 quadrant ports land on coalescer
   pins at the die edge, where no top-level buffer fits and no wire is drawn,
   so the command finds them unbuffered and without parasitics, and the 36
