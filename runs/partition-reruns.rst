@@ -106,6 +106,23 @@ The same change, written into a copy of the RTL for bank 3, set 42 and way
    ERROR: tb/tlb_banks_tb.sv:353: cycle 7335 bank 3 set 42 way 3: lookup of cycle 7333 wants valid 1 hit 1 fault 1 ppn 3a71ab8, sees valid 1 hit 0 fault 0 ppn 0000000
    BENCH FAIL
 
+The whole run at 5750dba wrote its mutated netlist (``mutants/mutated.v``)
+and passed every check it had reached (placement, equiv, lvs, routing,
+grid, coverage, rtl, power, parasitics, electrical, slack, corners), but its
+mutant runs had not started when this record was written. Its partition
+bench, built by hand from the command's own build line with that mutated
+netlist and run with ``+signoff_mutant=N``, gave:
+
+.. code-block:: text
+
+   mutant 150 (none)  directed: BENCH PASS   random: BENCH PASS
+   mutant 23          directed: cycle 7335 bank 3 set 42 way 3: lookup of cycle 7333 wants ... hit 1 ..., sees ... hit 0
+   mutant 13, 17, 19, 20  directed and random: BENCH PASS
+
+So the command's draw, unchanged since the RTL is, should count 26 of 30
+(86.7%) at this commit; the command's own count comes from the bench run
+that CI makes.
+
 ``make unit-cases`` runs the bench on the hand mutations of the TLB array.
 It fails on four of the five, and on a copy where the rule is broken in set
 77, way 1 alone (``tests/cases/unit_fill_over_clear_one_way.patch``). It
