@@ -1,10 +1,11 @@
 include = "signoff/cheviot_tlb.limits.toml"
 design = "designs/cheviot_tlb.json"
 
-# Every tool time-out of the command taken three times: the constraint
-# audit of the routed top searches each of its 3,683 ports before and after
-# the exceptions, which outlasted the default hour (runs/top-signoff-6.rst).
-patience = 3
+# Every tool time-out of the command taken four times: the constraint
+# audit of the routed top searches each of its ports before and after the
+# exceptions, which outlasted the default hour (runs/top-signoff-6.rst) and
+# took 170 of the 180 minutes that three times gave (runs/top-constraint-audit.rst).
+patience = 4
 
 [files]
 synth = "build/cheviot_tlb/synth/netlist.v"
