@@ -136,3 +136,55 @@ right child of set 88 in bank 2. Each tree bit is written by a fill before
 its set is first full (a fill to way 2 or 3 writes the right child, to way 0
 or 1 the left, and every fill the root), so these are equivalent by reading,
 not proved. Survivor 13 is the masked write bit read above.
+
+tlb_banks whole, at 9f0437a
+---------------------------
+
+The partition was run whole at 9f0437a (sources and layout unchanged since
+fc76127), alone on the machine, at six jobs and with ``--record``. It gave
+SIGNOFF PASS in 116 minutes, with 27 checks passed and seven not applicable.
+The partition's bench counted for the mutants, as the emulation above
+predicted.
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 5159 s
+   PASS  coverage     3 of 3 items passed, 5383 s
+   PASS  slack        36 of 36 items passed, 5503 s
+   PASS  power        3 of 3 items passed, 5669 s
+   PASS  drc          3 of 3 items passed, 6588 s
+   PASS  mutants      2 of 2 items passed, 6923 s
+           pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS tlb_banks: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c3a7b96 (OPEN)
+     - 9f0437a (PASS)
+   * - setup, func SS
+     - +5.2 ps
+     - +5.2 ps, ``op_vpn[61]`` to a way's ``ce_in``
+   * - hold, func
+     - +10.7 ps (FF)
+     - +31.0 ps at SS, +10.7 ps at FF
+   * - IR drop VDD / VSS
+     - passed
+     - 0.75% / 0.71% (at most 0.8%)
+   * - power (TT, ``test=workload``)
+     - 115.32 mW
+     - 115.32 mW
+   * - mutants / control
+     - 83.3% / 100%
+     - 86.7% / 100%
+
+The survivors are 13, 17, 19 and 20, read above as changes that no port
+can see. Neither of the command's proofs ended within its 15-minute
+time-out, so none is proved. The command notes that at a release only the
+design's own bench counts, which is the top-level bench here, and it
+catches 25 of 30 (83.3%). A release run of this level would therefore fail
+its mutants unless the survivors are proved or the top-level bench reaches
+survivor 23's set and way.

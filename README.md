@@ -16,25 +16,20 @@ The block is hardened as four instances of one coalescer partition, the
 
 ![Routed top level](runs/cheviot_tlb_routed.png)
 
-**The design is not signed off.** On this machine the coalescer gives
-SIGNOFF PASS. `tlb_banks` passed every check but its mutants in its last
-whole run (c3a7b96: 25 of 30 caught, 83.3% against 85%), so that run is
-OPEN. One of its survivors breaks the fill-over-clear rule at a set and way
-that the top-level bench never reaches. The partition now has a bench of its
-own, which drives that rule at every way and fails on the same change
-(runs/partition-reruns.rst), so the item has left the pending list. A whole
-run with it was started at 5750dba and had not reached its mutants when this
-table was written. The top's
+**The design is not signed off.** On this machine both partitions give
+SIGNOFF PASS: the coalescer at fc76127 and `tlb_banks` at 9f0437a
+(runs/partition-reruns.rst), where the partition's own bench, beside the
+top-level bench, brings its mutants to 26 of 30 caught (86.7%). The top's
 first whole run since the power grid change (c3a7b96, runs/top-signoff-6.rst)
 passes timing in both modes at every corner, IR drop with the partitions'
 power (0.88% VDD, 0.95% VSS against 1.2%), drc, gatesim, bench, coverage and
 mutants. It failed because the command's constraint audit of the routed top
-outlasted its one-hour time-out. With three hours (`patience = 3`), the
-four constraint checks (sdc, clocks, constrained, exceptions) then passed
-every item on the same layout in a run of their own at 29e5c41
-(runs/top-constraint-audit.rst). The top is also open on the `tlb_banks`
-run and on four listed faults of the command, where own checks stand in.
-The open
+outlasted its one-hour time-out, and was open on the `tlb_banks` run of that
+time. With three hours (`patience = 3`), the four constraint checks (sdc,
+clocks, constrained, exceptions) then passed every item on the same layout
+in a run of their own at 29e5c41 (runs/top-constraint-audit.rst). The top
+is also open on four listed faults of the command, where own checks stand
+in. The open
 items stand in `signoff/pending` with their figures, and the list below sums
 them up.
 
@@ -66,25 +61,27 @@ an estimate.
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
 | coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% (sign-off) | 100% and 99.7% (sign-off, c3a7b96) |
-| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off, fc76127) | 83.3% / 100% (whole run, c3a7b96); survivor 23 since caught by the partition's bench (5750dba, runs/partition-reruns.rst), which makes 26 of 30 | 86.7% / 80% (sign-off, c3a7b96) |
+| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off, fc76127) | 86.7% / 100% (sign-off, 9f0437a, with the partition's bench; 83.3% by the top-level bench alone) | 86.7% / 80% (sign-off, c3a7b96) |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
 | static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 0.88% VDD, 0.95% VSS with partition power (sign-off, c3a7b96) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | OPEN on mutants only (c3a7b96, runs/partition-reruns.rst); the run at 5750dba not yet at its end | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass. The four constraint checks pass with `patience = 3` (`--only`, 29e5c41, runs/top-constraint-audit.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | PASS (9f0437a, runs/partition-reruns.rst) | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass. The four constraint checks pass with `patience = 3` (`--only`, 29e5c41, runs/top-constraint-audit.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,032 synthesized). The specification's sizes table gives the sweep.
 
 ## Open items
 
-- `tlb_banks` whole run with the partition's bench: not yet run to its end.
-  Of its survivors at c3a7b96, 13 is a masked write bit that drives nothing
-  in the command's mutated netlist, and 17, 19 and 20 leave tree bits out of
-  the core reset, which every set rewrites before it is first full; none is
-  proved, since the command's prover timed out and its second analysis ran
-  out of memory.
-- Top: no whole run yet with `patience = 3`. The constraint audit alone
-  takes about three hours on the routed top, where it passed every item.
+- `tlb_banks` mutants at a release: the command counts only the design's
+  own bench there, which is the top-level bench, and that catches 25 of 30
+  (83.3%, against 85%). Of the survivors, 13 is a masked write bit that
+  drives nothing in the command's mutated netlist, and 17, 19 and 20 leave
+  tree bits out of the core reset, which every set rewrites before it is
+  first full. None is proved, since the command's two analyses did not end
+  within their time-outs.
+- Top: no whole run yet with the longer time-out. The constraint audit
+  alone took about three hours on the routed top, where it passed every
+  item, so the configuration now gives `patience = 4`.
 - Top, faults of the command: the 2,284 quadrant ports land on coalescer
   pins at the die edge, where no top-level buffer fits and no wire is drawn,
   so the command finds them unbuffered and without parasitics, and the 36
