@@ -27,9 +27,12 @@ mutants. It failed because the command's constraint audit of the routed top
 outlasted its one-hour time-out, and was open on the `tlb_banks` run of that
 time. With three hours (`patience = 3`), the four constraint checks (sdc,
 clocks, constrained, exceptions) then passed every item on the same layout
-in a run of their own at 29e5c41 (runs/top-constraint-audit.rst). The top
-is also open on four listed faults of the command, where own checks stand
-in. The open
+in a run of their own at 29e5c41 (runs/top-constraint-audit.rst). A whole
+run with `patience = 4` at 077bd16, after both partitions passed, was
+stopped unfinished after three hours with bench, mutants, drc and the
+audit still running; every check it ended passed or is open on a listed
+item (runs/top-signoff-7.rst). The top is open on four listed faults of
+the command, where own checks stand in. The open
 items stand in `signoff/pending` with their figures, and the list below sums
 them up.
 
@@ -65,7 +68,7 @@ an estimate.
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
 | static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 0.88% VDD, 0.95% VSS with partition power (sign-off, c3a7b96) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | PASS (9f0437a, runs/partition-reruns.rst) | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass. The four constraint checks pass with `patience = 3` (`--only`, 29e5c41, runs/top-constraint-audit.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | PASS (9f0437a, runs/partition-reruns.rst) | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass. The four constraint checks pass with `patience = 3` (`--only`, 29e5c41, runs/top-constraint-audit.rst). Whole run at 077bd16 stopped unfinished (runs/top-signoff-7.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,032 synthesized). The specification's sizes table gives the sweep.
@@ -79,9 +82,12 @@ an estimate.
   tree bits out of the core reset, which every set rewrites before it is
   first full. None is proved, since the command's two analyses did not end
   within their time-outs.
-- Top: no whole run yet with the longer time-out. The constraint audit
-  alone took about three hours on the routed top, where it passed every
-  item, so the configuration now gives `patience = 4`.
+- Top: no whole run yet to its end with the longer time-out
+  (`patience = 4`). The constraint audit alone took about three hours on
+  the routed top, where it passed every item, and it begins about 90
+  minutes into a whole run, so a whole run takes more than four and a half
+  hours. The run at 077bd16 was stopped after three hours; every check that
+  it ended passed or is open on a listed item.
 - Top, faults of the command: the 2,284 quadrant ports land on coalescer
   pins at the die edge, where no top-level buffer fits and no wire is drawn,
   so the command finds them unbuffered and without parasitics, and the 36
