@@ -74,7 +74,9 @@ module coal_miss_queue #(
   logic [ENTRIES-1:0][7:0]       vmid;
   logic [ENTRIES-1:0][LANES-1:0] mask;
   logic [ENTRIES-1:0][5:0]       tag;
-  logic [ENTRIES-1:0]            older [ENTRIES];   // older[i][j]: entry i was parked before entry j
+  logic [ENTRIES-1:0]            older [ENTRIES];   // older[i][j]: entry i entered WAIT before entry j
+  logic [ENTRIES-1:0]            enter_wait;        // the entry enters WAIT in this cycle
+  logic [ENTRIES-1:0][1:0]       enter_bank;        // bank of the result that puts it there
 
   logic [ENTRIES-1:0]            free;
   logic [ENTRIES-1:0]            waiting;
@@ -210,6 +212,20 @@ module coal_miss_queue #(
   end
 
   // AGE ORDER
+  // The order in which entries entered WAIT: by a PARK_WAIT result of a pass
+  // page that takes a new entry, or of a parked page sent again. Entries that
+  // enter in one cycle are ordered by bank.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      enter_wait[i] = allocate[i] && result_kind[allocate_bank[i]] == PARK_WAIT;
+      enter_bank[i] = allocate[i] ? allocate_bank[i] : bank[i];
+      for (int b = 0; b < 4; b++) begin
+        if (result_valid[b] && result_parked[b] && result_owner[b] == ENTRY_BITS'(i) && result_kind[b] == PARK_WAIT)
+          enter_wait[i] = 1'b1;
+      end
+    end
+  end
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
     for (genvar j = 0; j < ENTRIES; j++) begin : g_age_column
       if (i == j) begin : g_self
@@ -218,11 +234,11 @@ module coal_miss_queue #(
         logic older_q;
 
         always_ff @(posedge clk) begin
-          if (allocate[i] && allocate[j])
-            older_q <= allocate_bank[i] < allocate_bank[j];
-          else if (allocate[i])
+          if (enter_wait[i] && enter_wait[j])
+            older_q <= enter_bank[i] < enter_bank[j];
+          else if (enter_wait[i])
             older_q <= 1'b0;
-          else if (allocate[j])
+          else if (enter_wait[j])
             older_q <= 1'b1;
         end
 

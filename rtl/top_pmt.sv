@@ -173,7 +173,6 @@ module top_pmt #(
   logic [31:0] waiter_held [4];
 
   logic [31:0] is_free;
-  logic [31:0] is_reserved;
   logic [31:0] is_pending;               // REQUEST or WAIT
   logic [31:0] is_fill;
   logic [31:0] is_window;
@@ -188,7 +187,6 @@ module top_pmt #(
   for (genvar e = 0; e < 32; e++) begin : g_decode
     assign state_now[e] = allocated_last[e] ? REQUEST : freed_last[e] ? FREE : state[e];
     assign is_free[e] = state_now[e] == FREE;
-    assign is_reserved[e] = state_now[e] == RESERVED;
     assign is_pending[e] = state_now[e] == REQUEST || state_now[e] == WAIT;
     assign is_fill[e] = state_now[e] == FILL;
     assign is_window[e] = state_now[e] == WINDOW;
@@ -764,6 +762,12 @@ module top_pmt #(
   end
 
   // MARKING
+  // Entries in REQUEST, WAIT and FILL are marked. An entry in WINDOW, or one
+  // whose fill is granted in the marking cycle, has its translation written
+  // or being written into the set, where the invalidation's own bank
+  // operations clear it. It stays unmarked, so that its window keeps
+  // answering the lookups that read the set before the write, and no second
+  // entry for the page is allocated and filled beside that copy.
   logic [31:0] covered;
 
   for (genvar e = 0; e < 32; e++) begin : g_cover
@@ -776,7 +780,7 @@ module top_pmt #(
     for (int e = 0; e < 32; e++) begin
       if (allocate_one_hot[e])
         marked[e] <= 1'b0;
-      else if (mark && covered[e] && !is_free[e] && !is_reserved[e])
+      else if (mark && covered[e] && (is_pending[e] || is_fill[e]) && !(granted && release_one_hot[e]))
         marked[e] <= 1'b1;
     end
   end
