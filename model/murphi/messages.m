@@ -518,7 +518,8 @@ rule "invalidation granted"
 var o: Op;
 begin
   for e: Entry do
-    if pmt[e].st != E_FREE & pmt[e].st != E_RESERVED & covers(pmt[e].page) then
+    if (pmt[e].st = E_REQUEST | pmt[e].st = E_WAIT | pmt[e].st = E_FILL)
+       & covers(pmt[e].page) then
       pmt[e].marked := true;
     endif;
   endfor;
@@ -720,7 +721,7 @@ invariant "no invalidated translation installed"
 
 invariant "no invalidated translation in an open window"
   forall e: Entry do
-    pmt[e].st != E_WINDOW | pmt[e].marked | pmt[e].xl.epoch >= doneEpoch[pmt[e].page]
+    pmt[e].st != E_WINDOW | pmt[e].xl.epoch >= doneEpoch[pmt[e].page]
   endforall;
 
 invariant "one reservation per quadrant"
