@@ -100,7 +100,7 @@ $1_KIT := $(LIB_FILES) $(FAST_LIB_FILES) $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(
 $1_VIEWS := $(foreach b,$($1_BLOCKS),$(BUILD)/$b/views/$b.lef $(BUILD)/$b/views/$b.lib)
 $1_FAST_VIEWS := $(foreach b,$($1_BLOCKS),$(BUILD)/$b/views/$b_fast.lib)
 $1_GDS := $(foreach b,$($1_BLOCKS),$(BUILD)/$b/final/$b.gds)
-$1_LAYOUT_INPUTS := flow/settings/$1.tcl constraints/$1.func.sdc $(FLOW_SCRIPTS) $$($1_KIT)
+$1_LAYOUT_INPUTS := flow/settings/$1.tcl constraints/$1.func.sdc $(FLOW_SCRIPTS) $$($1_KIT) $$($1_VIEWS)
 
 # SYNTHESIS
 $(BUILD)/$1/synth/inputs.sha: FORCE

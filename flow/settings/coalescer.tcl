@@ -27,6 +27,7 @@ set sync_first_stages {}
 
 # PLACEMENT
 set place_density 0.66
+set keep_port_buffers 1
 
 # CLOCK TREE
 # Both partitions are built to one insertion delay at SS, which the top's tree
