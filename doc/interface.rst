@@ -278,12 +278,18 @@ in their fill response.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A quadrant takes one pass per cycle while the unique pages of its passes fall
-in different banks (bank = vpn[1:0]) that no other quadrant needs in those
-cycles, and all pages hit. A pass with k pages in one bank holds the quadrant
-for k cycles. The hit response of a pass whose pages all hit, without
-contention, leaves 19 cycles after the cycle in which the pass was taken, and
-never more than 25.
+A quadrant takes one pass per cycle while the unique pages of its passes fall in
+different banks (bank = vpn[1:0]) that no other quadrant needs in those cycles,
+and all pages hit. A pass with k pages in one bank holds the quadrant for k
+cycles. The hit response of a pass whose pages all hit, without contention,
+leaves 19 cycles after the cycle in which the pass was taken, and never more
+than 25. Without contention means that no other page, of the same pass or of
+another quadrant, needs the bank in the cycle in which a page of the pass needs
+it, and that no miss of the quadrant waits for an entry of the pending-miss
+table (PMT). A pass with k pages in one bank, and no other contention, is
+answered k - 1 cycles later. A pass with no valid lane is answered 12 cycles
+after it is taken, or in the cycle after the hit response of the quadrant's
+previous pass if that is later.
 
 Two quadrants with the same {vpn, VMID} in one bank in one cycle share the
 lookup, and both are served without delay. Two quadrants with different pages in
@@ -294,12 +300,17 @@ Which quadrant is served first is free.
 Misses
 ~~~~~~
 
-A miss sends one L2 request for its {vpn, VMID}. Misses of any quadrants on
-one {vpn, VMID} while its request is outstanding share that request, so one
-page is requested once. After the fill, the translation is in the L1 TLB and
-later passes hit. With 32 requests outstanding, further misses wait inside the
-block, and are served in turn as entries free, without blocking the quadrant's
-hit responses. While misses wait, a quadrant may take passes at a lower rate.
+A miss sends one L2 request for its {vpn, VMID}. Misses of any quadrants on one
+{vpn, VMID} while its request is outstanding share that request, so one page is
+requested once. After the fill, the translation is in the L1 TLB and later
+passes hit. With 32 requests outstanding, every PMT entry is in use, and further
+misses wait inside the block and are served in turn as entries free. Misses that
+hold a PMT entry do not delay the quadrant's later hit responses.
+
+While misses of a quadrant wait for a PMT entry, the quadrant may take passes
+at a lower rate, and its later passes, all-hit ones included, may be answered
+later than 25 cycles. With its miss queue full (24 waiting pages) they are
+answered only as PMT entries free.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -309,8 +320,14 @@ translation that the invalidation covers from before it. For a pass in the
 block during the invalidation, either the old or the new translation may be
 returned. The same holds for the VMID enables: a pass taken after the write
 response of a ``VMID_ENABLE`` write sees the new enables, and a pass in the
-block during the write may see either. An invalidation by VMID takes at most
-about 520 cycles.
+block during the write may see either.
+
+With no reset in between, ``axi_bvalid`` of an invalidation by VMID rises at
+most 776 ``clk`` cycles (388 AXI clock cycles) after the AXI clock edge that
+takes the write to ``INV_COMMAND``. The specification derives this limit in its
+section "Invalidation". A write taken while the core still completes an
+invalidation whose write response an AXI reset cancelled first waits for that
+invalidation to end.
 
 Resets
 ------
@@ -344,10 +361,13 @@ Both resets are active low. Logic is reset synchronously inside.
 - A pass taken in the last cycles before ``rst_n`` reaches the logic is lost, and
   a quadrant that is reset with the core expects nothing of it.
 - An invalidation whose write was taken before a core reset is done again after
-  the reset, and its write response follows.
-- While ``axi_aresetn`` is low, ``axi_awready``, ``axi_wready`` and
-  ``axi_arready`` are 0 and ``axi_bvalid`` and ``axi_rvalid`` are 0. An
-  invalidation in progress completes in the core. Its write response is not sent.
+  the reset, and its write response follows, unless an AXI reset has cancelled
+  it.
+- From the first AXI clock edge at which ``axi_aresetn`` is low until it is
+  released, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+  ``axi_rvalid`` are 0. An invalidation in progress completes in the core. An
+  invalidation whose write response an AXI reset cancelled sends none, even when
+  a core reset then redoes it.
 - A pass in the first cycle after either reset ends is handled normally once
   ``qN_req_ready`` is high.
 

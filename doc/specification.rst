@@ -47,7 +47,7 @@ The block is hardened as three designs.
      - 30,000
      - 16 x ``fakeram7_128x64`` (4 banks x 4 ways)
 
-``LANES`` is the sizing parameter of ``coalescer`` (default 16, accepted 8 to
+``LANES`` is the sizing parameter of ``coalescer`` (default 8, accepted 8 to
 16). The top uses the same value and never overrides it at an instance.
 
 Pipeline
@@ -138,18 +138,22 @@ pages in one bank holds the quadrant for k cycles. ``req_ready`` falls while the
 pipeline cannot advance or no pass context is free. Stalls act through the clock
 gates of the pipeline stages.
 
-Each slot presents one page a cycle on ``lk_*``. The grant for a request of
-cycle t is seen in t+1, and a granted request's result arrives in t+4. A slot
-holds at most two unanswered requests. A request that was not granted is
-presented again in t+2 with ``lk_retry`` set, ahead of any other page, so a
-lost page is always re-sent on the same cycle parity. Pages of the miss queue
-that are ready go next, and new pages last. A new page is only sent while the
-miss queue has a free entry for every page of the coalescer that could still
-come back parked. A page can park until its result reaches the last stage of the
-slot's delay line, so with one page in each bank that is 4 banks x 5 stages
-plus the 4 pages about to be sent, and the queue has exactly 24 entries. The
-count is assembled over three cycles and treats entries freed in the last two
-cycles as busy, so the quadrant may take passes more slowly while misses wait.
+Each slot presents one page a cycle on ``lk_*``. ``lk_vpn`` carries vpn[31:2],
+and the slot gives the bank. The grant for a request of cycle t is seen in t+1,
+and a granted request's result arrives in t+4. A slot holds at most two
+unanswered requests. A request that was not granted is presented again in t+2
+with ``lk_retry`` set, ahead of any other page, so a lost page is always re-sent
+on the same cycle parity. Pages of the miss queue that are ready go next, and
+new pages last. A page is ready two cycles after its PARK_NOW result reaches the
+coalescer, and one cycle after the ``pf_wake`` that moves it. From the next
+cycle on, its bank presents no new page before it, apart from lost pages sent
+again. A new page is only sent while the miss queue has a free entry for every
+page of the coalescer that could still come back parked. A page can park until
+its result reaches the last stage of the slot's delay line, so with one page in
+each bank that is 4 banks x 5 stages plus the 4 pages about to be sent, and the
+queue has exactly 24 entries. The count is assembled over three cycles and
+treats entries freed in the last two cycles as busy, so the quadrant may take
+passes more slowly while misses wait.
 
 Pass contexts
 ~~~~~~~~~~~~~
@@ -185,11 +189,13 @@ one of three states.
      - ``pf_wake``, or a PARK_NOW result of a lookup sent with ``lk_resv``
      - being sent through its bank's slot with ``lk_resv`` set
 
-``parked`` is high while any entry is in WAIT. The result of a re-sent page
-decides what follows: HIT sends a fill response from the coalescer and frees the
-entry, MISS frees it (the PMT will send the fill), and the PARK results put it
-back as the table above says. Fills from the PMT (``pf_*``) go to the fill port
-first. A fill of the coalescer's own waits for a free cycle of the port.
+``parked`` rises two cycles after a PARK_WAIT result reaches the coalescer and
+falls in the cycle after the ``pf_wake`` that takes the last WAIT entry. The
+result of a re-sent page decides what follows: HIT sends a fill response from
+the coalescer and frees the entry, MISS frees it (the PMT will send the fill),
+and the PARK results put it back as the table above says. Fills from the PMT
+(``pf_*``) go to the fill port first. A fill of the coalescer's own waits for a
+free cycle of the port.
 
 Bank arbiter
 ------------
@@ -247,7 +253,8 @@ Lookup results
 ~~~~~~~~~~~~~~
 
 At T19 the top decides each bank's result for all the quadrants that shared
-the lookup.
+the lookup. On ``res_kind`` the results are 0 HIT, 1 MISS, 2 PARK_WAIT
+and 3 PARK_NOW.
 
 1. A disabled VMID gives HIT with fault set and ppn 0. It never reaches the PMT.
 2. A TLB hit gives HIT with the stored ppn and fault.
@@ -277,14 +284,12 @@ outstanding, the entry becomes RESERVED for the next such quadrant in
 round-robin order, and that quadrant's ``pf_wake`` pulses. An entry that leaves
 WINDOW, or that a marked response frees, goes straight to RESERVED when a
 quadrant qualifies. It is never FREE in that cycle, and a miss at T19 in that
-cycle cannot allocate it. A released reservation makes its entry free, and the
-rule applies again in the same cycle.
+cycle cannot allocate it. A released reservation makes its entry free in the
+next cycle, and the rule then applies again.
 
 In the RTL a quadrant that shows ``parked`` and has no reservation takes the
 highest free entry in the same cycle, while T19 allocates the lowest, so when a
-single entry is free the reservation keeps it. A released reservation is free
-again in the next cycle and cannot be taken by T19 in between. This has the
-effect of the rule above with one cycle of delay on a release.
+single entry is free the reservation keeps it.
 
 A quadrant has at most one reservation at a time, so a wake always finds a WAIT
 entry. The oldest WAIT entry is the one that entered WAIT first, counting a page
@@ -346,6 +351,34 @@ allocated in the marking cycle is not marked, since its L2 request is made after
 the invalidation started. The waiters' regfile write lands one cycle after T19,
 with a bypass for a read of the same entry on that edge, and window translations
 are held in a three-stage pipeline rather than in the entries.
+
+The interface's limit on the write response of an invalidation by VMID follows
+from the walk. With no reset in between, and counting ``clk`` edges from the AXI
+clock edge that takes the write (edge 0):
+
+- The AXI registers pass the command to the engine at the next AXI clock edge
+  (edge 2), and the engine starts the walk at edge 3.
+- A bank's walk asks for a forced step in the fourth cycle after its last step,
+  and the start counts as a step in the cycle before edge 3. A forced step loses
+  a cycle only to a fill request of its bank, or to the parity limit while a
+  retry waits and a fill was granted two cycles before. The fill unit takes one
+  L2 response in three cycles at most, so a bank has no fill request in the two
+  cycles after a fill grant. The worst case is a fill two cycles before the
+  forced request and the next fill three cycles after that one. The step then
+  loses its first cycle to the parity limit and its second to the fill, and is
+  granted in the sixth cycle after the last step, because nothing was granted
+  two cycles before. Successive steps of one bank are therefore at most six
+  cycles apart.
+- The last of the 128 steps of each bank is granted by edge 3 + 128 x 6 = 771.
+  The engine reports the end three cycles after that step's B18, at edge 775,
+  and the AXI registers raise ``axi_bvalid`` at the next AXI clock edge,
+  edge 776, which is 388 AXI clock cycles after edge 0.
+
+Lookups cannot delay a forced step, so the bound holds whatever the quadrants
+send. With idle banks every step takes one cycle, and the response is raised at
+edge 136. A core reset starts the walk again. A command taken after an AXI
+reset waits until the engine has ended an invalidation that the reset left
+running.
 
 TLB array
 ---------
