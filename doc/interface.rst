@@ -398,7 +398,7 @@ Requests that meet
    * - several passes of one quadrant missing on one page
      - each is reported by its own fill response, in any order, with the translation of the pending L2 request or of a later one; a later pass can be reported before an earlier one, because a parked pass may find that a newer miss has taken the entry freed for the page
    * - an invalidation and a pending miss on its page
-     - the waiting lanes get the L2 translation; it is not installed; later passes request it again
+     - the waiting lanes get the L2 translation; it is not kept past the write response; later passes request it again
    * - an invalidation and a later lookup of its page
      - after the write response, a new request is made; the old translation is never returned
    * - an AXI write during core reset

@@ -261,8 +261,8 @@ and 3 PARK_NOW.
 3. The PMT takes one miss per cycle, chosen by round robin over the banks, with
    lookups that carry a reservation first. Other misses of that cycle get
    PARK_NOW.
-4. A taken miss that matches an unmarked entry in WINDOW gets HIT with the
-   entry's translation.
+4. A taken miss that matches an entry in WINDOW gets HIT with the entry's
+   translation.
 5. A taken miss that matches an unmarked entry in REQUEST or WAIT merges: each
    sharing quadrant that does not already wait on the entry becomes a waiter
    and gets MISS; one that already waits gets PARK_WAIT. A match in FILL gets
@@ -293,8 +293,9 @@ single entry is free the reservation keeps it.
 
 A quadrant has at most one reservation at a time, so a wake always finds a WAIT
 entry. The oldest WAIT entry is the one that entered WAIT first, counting a page
-that went back to WAIT as new. A lookup shared by several quadrants carries a
-reservation if any sharer has one. Allocation then uses the reservation of the
+that went back to WAIT as new. Of entries that enter WAIT in one cycle, the one
+of the lower bank counts as older. A lookup shared by several quadrants carries
+a reservation if any sharer has one. Allocation then uses the reservation of the
 lowest-numbered such quadrant and releases the others. A miss refused only
 because another miss took the PMT in that cycle is looked up again at once
 (PARK_NOW).
@@ -319,16 +320,22 @@ keeps one page from being requested twice and a set from holding a page twice.
 
 A marked entry's response is delivered to its waiters but not written to the
 bank. It takes no bank cycle and frees the entry at once. A marked entry already
-in FILL withdraws its bank request in the same way. An invalidation marks
-entries in REQUEST, WAIT, FILL and WINDOW.
+in FILL withdraws its bank request in the same way.
 
 Invalidation
 ~~~~~~~~~~~~
 
-An invalidation marks every PMT entry that it covers, in the cycle that its
-first bank operation is granted. A marked entry takes no new waiters, answers
-nothing from its window and is not installed. A miss that matches only a marked
-entry allocates a new one.
+An invalidation marks the PMT entries that it covers in REQUEST, WAIT and FILL,
+in the cycle that its first bank operation is granted. A marked entry takes no
+new waiters and is not installed. A miss that matches only a marked entry
+allocates a new one.
+
+An entry in WINDOW, and the entry whose fill is granted in the marking cycle,
+stay unmarked. Their translation is written, or being written, into the set,
+where the invalidation's own bank operations clear it later. Their window keeps
+answering the lookups that read the set before the write, so no second entry
+for the page is allocated and filled beside the copy in the set. A pass in the
+block during the invalidation may get that translation.
 
 .. list-table::
    :header-rows: 1
