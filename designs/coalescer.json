@@ -57,7 +57,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=tags",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=fill_window"
     ],
     "instance": "dut.u_coal0"
   },

@@ -175,6 +175,17 @@ module cheviot_tlb_tb;
     endfunction
   endclass
 
+  // one L2 answer of a {vpn, VMID}, in request order
+  class L2Answer;
+    bit [32:0] entry;
+    int        ver;
+    longint    asked;
+    longint    answered;
+    function new();
+      entry = '0; ver = 0; asked = -1; answered = -1;
+    endfunction
+  endclass
+
   // BENCH STATE
   string    test_name = "workload";
   bit       trace = 1'b0;
@@ -251,6 +262,9 @@ module cheviot_tlb_tb;
   int        l2_peak = 0;
   longint    l2_requests = 0;
   int        l2_key_reqs [bit [39:0]];
+  bit        l2_unique = 1'b0;           // every request gets a translation of its own
+  L2Answer   l2_answers [bit [39:0]][$];
+  L2Answer   sl_answer [32];
 
   // AXI master
   AxiOp      wr_q [$];
@@ -297,6 +311,17 @@ module cheviot_tlb_tb;
   localparam int EDGE_WRITE_AT = 12;
   localparam int EDGE_OFFSET_FIRST = 15;
   localparam int EDGE_OFFSET_LAST = 23;
+  // Fill window against a VMID walk: the write at WINDOW_WRITE_AT after an AXI edge, and the
+  // held L2 response one cycle later in each trial. The marking trails the write by a delay
+  // that the interface leaves free, so the response runs from ten cycles before the write's
+  // handshake to twelve after it, which takes the marking from after the window to before
+  // the response.
+  localparam bit [7:0] WINDOW_VMID = 8'h2a;
+  localparam int WINDOW_WRITE_AT = 24;
+  localparam int WINDOW_OFFSET_FIRST = -6;
+  localparam int WINDOW_OFFSET_LAST = 16;
+  localparam int WINDOW_LEAD = 18;         // passes start this many cycles before the release
+  localparam int WINDOW_STREAM = 50;       // cycles with a pass of the page
 
   // next values of the driven inputs
   bit [3:0]          nx_req_valid = '0;
@@ -345,6 +370,25 @@ module cheviot_tlb_tb;
 
   function automatic bit [39:0] key_of(bit [31:0] vpn, bit [7:0] vmid);
     return {vmid, vpn};
+  endfunction
+
+  // A request's own translation. Its ppn neither covers nor is covered bit for bit by the
+  // ppn of an earlier answer of the page, so that the OR of two answers is neither of them.
+  function automatic bit [32:0] unique_entry(bit [39:0] k);
+    bit [63:0] h;
+    bit clash;
+    int salt = 0;
+    do begin
+      h = mix64({k, 24'(l2_requests)} + 64'(salt) * 64'h9e37_79b9_7f4a_7c15);
+      clash = h[27:0] == 0;
+      if (l2_answers.exists(k))
+        foreach (l2_answers[k][j]) begin
+          bit [27:0] both = h[27:0] | l2_answers[k][j].entry[27:0];
+          if (both == h[27:0] || both == l2_answers[k][j].entry[27:0]) clash = 1'b1;
+        end
+      salt++;
+    end while (clash);
+    return {h[39:36], h[35:32] == 4'h0, h[27:0]};
   endfunction
 
   function automatic int ver_now(bit [31:0] vpn, bit [7:0] vmid);
@@ -459,12 +503,28 @@ module cheviot_tlb_tb;
   endfunction
 
   // RESULT CHECK OF ONE LANE
+  // With a translation per request, a lane takes an answer that the block has received, of
+  // its page table version or later. An answer whose page was asked again before the pass
+  // was taken is out: the page is asked again only once its set has lost it, since the
+  // fill window keeps a page from being requested twice (Specification, Fill).
+  function automatic bit answer_ok(Pass p, int i, bit [27:0] ppn, bit flt);
+    bit [39:0] k = key_of(p.vpn[i], p.vmid);
+    if (!l2_answers.exists(k)) return 1'b0;
+    foreach (l2_answers[k][j]) begin
+      L2Answer a = l2_answers[k][j];
+      bit asked_again = j + 1 < l2_answers[k].size() && l2_answers[k][j+1].asked < p.taken;
+      if (a.answered >= 0 && a.ver >= p.lo[i] && !asked_again && a.entry[28:0] == {flt, ppn}) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit result_ok(Pass p, int i, bit [27:0] ppn, bit flt, bit in_hit);
     bit amb, val;
     int hi;
     enable_state(p, amb, val);
     if (ppn == 0 && flt && (amb || (in_hit && !val))) return 1'b1;
     if (!amb && !val) return 1'b0;
+    if (l2_unique) return answer_ok(p, i, ppn, flt);
     hi = ver_now(p.vpn[i], p.vmid);
     for (int v = p.lo[i]; v <= hi; v++) begin
       bit [32:0] e = page_entry(p.vpn[i], p.vmid, v);
@@ -478,6 +538,16 @@ module cheviot_tlb_tb;
     bit [32:0] e;
     enable_state(p, amb, val);
     e = page_entry(p.vpn[i], p.vmid, ver_now(p.vpn[i], p.vmid));
+    if (l2_unique) begin
+      bit [39:0] k = key_of(p.vpn[i], p.vmid);
+      string s = "";
+      if (l2_answers.exists(k))
+        foreach (l2_answers[k][j])
+          s = {s, $sformatf(" ppn %h fault %0d (version %0d, asked %0d, answered %0d)", l2_answers[k][j].entry[27:0],
+                            l2_answers[k][j].entry[28], l2_answers[k][j].ver, l2_answers[k][j].asked, l2_answers[k][j].answered)};
+      return $sformatf("an answer of vpn %h vmid %0d, version %0d or later, not asked again before the pass was taken in cycle %0d; L2 answers:%s",
+                       p.vpn[i], p.vmid, p.lo[i], p.taken, (s == "") ? " none" : s);
+    end
     return $sformatf("vpn %h vmid %0d versions %0d..%0d (latest ppn %h fault %0d)%s",
                      p.vpn[i], p.vmid, p.lo[i], ver_now(p.vpn[i], p.vmid), e[27:0], e[28],
                      amb ? ", enable changing" : val ? "" : ", VMID disabled");
@@ -775,8 +845,13 @@ module cheviot_tlb_tb;
       sl_racing[id] = ver_committed(l2_req_vpn, l2_req_vmid) != sl_ver[id];
       sl_req_at[id] = cyc;
       sl_due[id] = cyc + urange(l2_lat_min, l2_lat_max);
-      e = page_entry(l2_req_vpn, l2_req_vmid, sl_ver[id]);
+      e = l2_unique ? unique_entry(k) : page_entry(l2_req_vpn, l2_req_vmid, sl_ver[id]);
       sl_entry[id] = {31'(rnd()), e};
+      sl_answer[id] = new();
+      sl_answer[id].entry = e;
+      sl_answer[id].ver = sl_ver[id];
+      sl_answer[id].asked = cyc;
+      l2_answers[k].push_back(sl_answer[id]);
       l2_outstanding++;
       if (l2_outstanding > l2_peak) l2_peak = l2_outstanding;
     end
@@ -786,6 +861,7 @@ module cheviot_tlb_tb;
         $display("TRACE {\"t\":%0d,\"ev\":\"l2rsp\",\"id\":%0d,\"ppn\":%0d,\"fault\":%0d}",
                  cyc, l2_rsp_id, l2_rsp_entry[27:0], l2_rsp_entry[28]);
       sl_busy[l2_rsp_id] = 1'b0;
+      sl_answer[l2_rsp_id].answered = cyc;
       l2_outstanding--;
       l2_presenting = 1'b0;
       last_progress = cyc;
@@ -2395,6 +2471,122 @@ module cheviot_tlb_tb;
     drain("fixed tags");
   endtask
 
+  // FILL WINDOW AGAINST A VMID WALK
+  // The page's first miss is held at the L2 TLB while each quadrant in turn offers a pass of
+  // the page, one pass a cycle from WINDOW_LEAD cycles before the release. Their lookups reach
+  // T19 from about the release on, so some read the set before the fill's write and meet the
+  // window, whichever cycle the walk marks in.
+  task automatic fill_window_trial(int trial, int offset, int latency, output int measured, output int asked_before);
+    bit [31:0] pg [$];
+    bit [39:0] k;
+    Pass ps [$];
+    Pass stream [$];
+    Pass p;
+    AxiOp op = null;
+    int release_at = WINDOW_WRITE_AT + offset;
+    int stream_at = release_at - WINDOW_LEAD;
+    int n = 0;
+
+    // first miss, answer held
+    pg.push_back(page(trial % 4, 96 + trial % 32, 32'h400000 + trial));
+    k = key_of(pg[0], WINDOW_VMID);
+    l2_hold = 1'b1;
+    l2_lat_min = 1;
+    l2_lat_max = 1;
+    p = make_pass(WINDOW_VMID, pg, ALL_LANES, 0);
+    send(trial % 4, p);
+    ps.push_back(p);
+    while (!l2_answers.exists(k) && n < 200) begin
+      tick();
+      n++;
+    end
+    if (!l2_answers.exists(k)) begin
+      fail($sformatf("fill window: no L2 request for page %h after %0d cycles", pg[0], n));
+      l2_hold = 1'b0;
+      return;
+    end
+    l2_lat_min = latency;
+    l2_lat_max = latency;
+
+    // write, release and stream
+    while (!edge_last) tick();
+    for (int c = 0; c <= release_at || c < stream_at + WINDOW_STREAM; c++) begin
+      if (c == WINDOW_WRITE_AT) begin
+        op = axi_write(12'h024, {16'h0, WINDOW_VMID, 6'h0, 2'd2});
+        op.aw_lag = 0;
+        op.w_lag = 0;
+      end
+      if (c == release_at) l2_hold = 1'b0;
+      if (c >= stream_at && c < stream_at + WINDOW_STREAM && gen[c % 4].size() == 0) begin
+        p = make_pass(WINDOW_VMID, pg, LANES'(1) << (c % LANES), 0);
+        send(c % 4, p);
+        ps.push_back(p);
+        stream.push_back(p);
+      end
+      tick();
+    end
+    wait_op(op, "walk across a fill");
+
+    // A quadrant may take passes more slowly while misses wait, but the sweep means nothing
+    // without a lookup of the page in every cycle, so a late pass fails the trial.
+    for (int i = 1; i < stream.size(); i++)
+      if (stream[i].taken != stream[i-1].taken + 1) begin
+        fail($sformatf("fill window: passes of page %h taken in cycles %0d and %0d, not one a cycle",
+                       pg[0], stream[i-1].taken, stream[i].taken));
+        break;
+      end
+
+    // a pass after the write response
+    p = make_pass(WINDOW_VMID, pg, ALL_LANES, 0);
+    send(trial % 4, p);
+    ps.push_back(p);
+    wait_passes(ps, "passes across a fill");
+    drain("fill window trial");
+
+    measured = int'(l2_answers[k][0].answered - op.accepted);
+    asked_before = 0;
+    foreach (l2_answers[k][j]) if (l2_answers[k][j].asked < op.resp_seen) asked_before++;
+    if (asked_before == l2_answers[k].size())
+      fail($sformatf("fill window: no new L2 request for page %h after the write response", pg[0]));
+  endtask
+
+  task automatic fill_window_sweep(int latency, int first_trial);
+    int measured [$];
+    int asked [$];
+    for (int offset = WINDOW_OFFSET_FIRST; offset <= WINDOW_OFFSET_LAST; offset++) begin
+      int m, n;
+      fill_window_trial(first_trial + offset - WINDOW_OFFSET_FIRST, offset, latency, m, n);
+      $display("NOTE fill window, latency %0d: L2 response %0d cycles after the INV_COMMAND write; L2 requests of the page before the write response: %0d",
+               latency, m, n);
+      measured.push_back(m);
+      asked.push_back(n);
+    end
+
+    // reach of the sweep
+    // A page asked once before the write response was installed and hit; one asked again was
+    // not installed, so the walk marked it before its fill grant.
+    for (int i = 1; i < measured.size(); i++)
+      if (measured[i] != measured[i-1] + 1)
+        fail($sformatf("fill window: response offsets %0d and %0d in successive trials", measured[i-1], measured[i]));
+    if (asked[0] != 1)
+      fail($sformatf("fill window: page asked %0d times in the first trial, so the marking did not follow the window", asked[0]));
+    if (asked[asked.size()-1] < 2)
+      fail("fill window: page asked once in the last trial, so the marking did not come before the fill");
+    $display("FIGURE fill_window_offset_first %0d", measured[0]);
+    $display("FIGURE fill_window_offset_last %0d", measured[measured.size()-1]);
+  endtask
+
+  // The second sweep answers late, so that a set holding the page twice would give the
+  // first answer alone for a while before the second is written.
+  task automatic test_fill_window();
+    l2_unique = 1'b1;
+    l2_ready_pct = 100;
+    l2_gap_pct = 0;
+    enable(WINDOW_VMID, 1'b1);
+    fill_window_sweep(5, 0);
+    fill_window_sweep(24, WINDOW_OFFSET_LAST - WINDOW_OFFSET_FIRST + 1);
+  endtask
+
   // MAIN
   initial begin
     automatic longint seed = 1;
@@ -2442,6 +2634,7 @@ module cheviot_tlb_tb;
       "reset_both":   test_resets(2);
       "tags":         test_tags();
       "replacement":  test_replacement();
+      "fill_window":  test_fill_window();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run", 4000);
