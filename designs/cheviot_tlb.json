@@ -58,7 +58,8 @@
       "+test=reset_both",
       "+test=tags",
       "+test=replacement",
-      "+test=fill_window"
+      "+test=fill_window",
+      "+test=wake_order"
     ]
   },
   "spec": "doc/specification.rst",

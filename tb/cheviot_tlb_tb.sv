@@ -263,6 +263,7 @@ module cheviot_tlb_tb;
   longint    l2_requests = 0;
   int        l2_key_reqs [bit [39:0]];
   bit        l2_unique = 1'b0;           // every request gets a translation of its own
+  int        l2_release = 0;             // responses let through while l2_hold is set
   L2Answer   l2_answers [bit [39:0]][$];
   L2Answer   sl_answer [32];
 
@@ -866,11 +867,12 @@ module cheviot_tlb_tb;
       l2_presenting = 1'b0;
       last_progress = cyc;
     end
-    if (!l2_presenting && !l2_hold && !chance(l2_gap_pct)) begin
+    if (!l2_presenting && (!l2_hold || l2_release > 0) && !chance(l2_gap_pct)) begin
       int due [$];
       for (int i = 0; i < 32; i++) if (sl_busy[i] && sl_due[i] <= cyc) due.push_back(i);
       if (due.size() > 0) begin
         int id = due[rnd() % due.size()];
+        if (l2_hold) l2_release--;
         l2_presenting = 1'b1;
         nx_l2_rsp_id = 5'(id);
         nx_l2_rsp_entry = sl_entry[id];
@@ -2587,6 +2589,88 @@ module cheviot_tlb_tb;
     fill_window_sweep(24, WINDOW_OFFSET_LAST - WINDOW_OFFSET_FIRST + 1);
   endtask
 
+  // WAKE ORDER
+  task automatic wait_requests(longint count, string where, int limit = 400);
+    int n = 0;
+    while (l2_requests < count && n < limit) begin
+      tick();
+      n++;
+    end
+    if (l2_requests < count)
+      fail($sformatf("%s: %0d L2 requests after %0d cycles, expected %0d", where, l2_requests, n, count));
+  endtask
+
+  // Pages x and z of one pass miss in one cycle with one PMT entry free: one of them takes it,
+  // and the other, u, gets PARK_NOW. Page y of the next pass finds the PMT full and waits, and
+  // u, sent again, waits after it. The one wake that a freed entry allows is y's.
+  task automatic wake_trial(int trial);
+    int q = trial % 4;
+    int filler_q = (q + 1) % 4;
+    bit [31:0] x = fresh(trial % 4);
+    bit [31:0] y = fresh((trial + 1) % 4);
+    bit [31:0] z = fresh((trial + 2) % 4);
+    bit [31:0] u;
+    bit [31:0] pg [$];
+    Pass first, second;
+    longint base = l2_requests;
+
+    // all PMT entries but one
+    l2_hold = 1'b1;
+    for (int n = 0; n < 31; n++) begin
+      pg.delete();
+      pg.push_back(fresh(n % 4));
+      send(filler_q, make_pass(8'd2, pg, ALL_LANES, 0));
+    end
+    wait_requests(base + 31, "wake order, filling the PMT");
+    tick(8);
+
+    // x and z, then y
+    pg.delete();
+    pg.push_back(x);
+    pg.push_back(z);
+    first = make_pass(8'd2, pg, ALL_LANES, 0);
+    pg.delete();
+    pg.push_back(y);
+    second = make_pass(8'd2, pg, ALL_LANES, 0);
+    send(q, first);
+    send(q, second);
+    wait_requests(base + 32, "wake order, last PMT entry");
+    if (l2_answers.exists(key_of(y, 8'd2)))
+      fail($sformatf("wake order: page %h took the last PMT entry ahead of the earlier pass", y));
+    u = l2_answers.exists(key_of(x, 8'd2)) ? z : x;
+    $display("NOTE wake order: page %h took the last PMT entry, page %h was parked behind page %h",
+             (u == x) ? z : x, u, y);
+
+    // A result comes four cycles after its request (Specification, Bank queues and slots), so
+    // u's second lookup trails its first by four cycles or more, and y's must come within three
+    // for y to wait first.
+    if (second.taken - first.taken > 3)
+      fail($sformatf("wake order: pass of page %h taken %0d cycles after the pass of %h and %h",
+                     y, second.taken - first.taken, x, z));
+    tick(40);
+    if (l2_requests != base + 32)
+      fail($sformatf("wake order: %0d L2 requests with every PMT entry held", l2_requests - base));
+
+    // one entry freed
+    l2_release = 1;
+    wait_requests(base + 33, "wake order, one entry freed");
+    if (l2_answers.exists(key_of(u, 8'd2)))
+      fail($sformatf("wake order: pf_wake served page %h, which entered WAIT after page %h", u, y));
+    else if (!l2_answers.exists(key_of(y, 8'd2)))
+      fail($sformatf("wake order: the freed PMT entry went to neither parked page %h nor %h", y, u));
+    l2_release = 0;
+    l2_hold = 1'b0;
+    drain("wake order", 4000);
+  endtask
+
+  task automatic test_wake_order();
+    l2_lat_min = 4;
+    l2_lat_max = 8;
+    l2_ready_pct = 100;
+    l2_gap_pct = 0;
+    for (int trial = 0; trial < 4; trial++) wake_trial(trial);
+  endtask
+
   // MAIN
   initial begin
     automatic longint seed = 1;
@@ -2635,6 +2719,7 @@ module cheviot_tlb_tb;
       "tags":         test_tags();
       "replacement":  test_replacement();
       "fill_window":  test_fill_window();
+      "wake_order":   test_wake_order();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run", 4000);
