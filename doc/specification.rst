@@ -2,14 +2,15 @@ CHEVIOT-TLB specification
 =========================
 
 CHEVIOT-TLB translates the virtual page numbers of one GPU shader core. Each of
-the core's four quadrants sends passes of up to 16 lanes. A coalescer partition
-for that quadrant sorts the lanes' pages, keeps one copy of each page with the
-mask of lanes that asked for it, and sends the pages to a shared four-bank L1
-TLB. Hits come back to the lanes within 25 cycles. Misses go to a 32-entry
-pending-miss table (PMT) at the top, which asks the core's L2 TLB, fills the
-banks and returns the translation to the waiting lanes. An AXI4-Lite port at
-half the core clock holds the VMID enables and starts invalidations. The L1 data
-cache's 544-bit load-return bus crosses the block in two flop stages.
+the core's four quadrants sends passes of ``LANES`` lanes, 8 in the built design
+and at most 16. A coalescer partition for that quadrant sorts the lanes' pages,
+keeps one copy of each page with the mask of lanes that asked for it, and sends
+the pages to a shared four-bank L1 TLB. Hits come back to the lanes within 25
+cycles. Misses go to a 32-entry pending-miss table (PMT) at the top, which asks
+the core's L2 TLB, fills the banks and returns the translation to the waiting
+lanes. An AXI4-Lite port at half the core clock holds the VMID enables and
+starts invalidations. The L1 data cache's 544-bit load-return bus crosses the
+block in two flop stages.
 
 Pages are 64 KB. A virtual page number (vpn) has 32 bits and a physical page
 number (ppn) 28 bits. The bank of a page is vpn[1:0] and its set is vpn[8:2].
