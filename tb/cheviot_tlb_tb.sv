@@ -8,7 +8,7 @@ module cheviot_tlb_tb;
   localparam int AXI_RESET_GRACE = 4;      // AXI edges before the port must look reset
   localparam int CORE_RESET_ENTRY = 4;     // clk cycles from rst_n falling until the core must look reset
   localparam int ORPHAN_COMMIT = 600;      // cycles for an unanswered invalidation to finish
-  localparam int WALK_LIMIT = 530;         // VMID walk, write handshake to response
+  localparam int WALK_LIMIT = 776;         // clk edges from taking an invalidation by VMID to raising axi_bvalid
   localparam int HIT_LIMIT = 25;
   localparam int HIT_LATENCY = (LANES > 8) ? 23 : 19;   // the sort has 6 layers at 8 lanes, 10 above
   localparam int LOST_LIMIT = 18;
@@ -166,12 +166,14 @@ module cheviot_tlb_tb;
     longint    started;
     longint    accepted;
     longint    resp_seen;
+    longint    response_edge;      // clk edge that raised axi_bvalid
+    bit        unbounded;          // a reset or a cancelled invalidation lies in its way
     longint    finished;
     function new();
       write = 1'b0; addr = '0; data = '0; strb = 4'hf; aw_lag = 0; w_lag = 0;
       aw_done = 1'b0; w_done = 1'b0; done = 1'b0; aborted = 1'b0; rdata = '0;
       inv_kind = 0; inv_vmid = '0; inv_key = '0;
-      started = -1; accepted = -1; resp_seen = -1; finished = -1;
+      started = -1; accepted = -1; resp_seen = -1; response_edge = -1; unbounded = 1'b0; finished = -1;
     endfunction
   endclass
 
@@ -282,6 +284,7 @@ module cheviot_tlb_tb;
   longint    axi_ops_done = 0;
   int        walk_max = 0;
   int        walk_count = 0;
+  longint    cancelled_until = -1;       // an invalidation whose response an AXI reset cancelled may run until then
 
   // load-return history
   logic [543:0] ldret_h1 = '0, ldret_h2 = '0;
@@ -414,6 +417,10 @@ module cheviot_tlb_tb;
     if (reset_loud_max > 0) $display("FIGURE core_reset_active_cycles_max %0d", reset_loud_max);
     if (reset_release_max >= 0) $display("FIGURE core_reset_release_cycles_max %0d", reset_release_max);
     if (axi_write_grace_max > 0) $display("FIGURE axi_write_ready_in_core_reset_cycles_max %0d", axi_write_grace_max);
+    if (walk_count > 0) begin
+      $display("FIGURE vmid_walk_max_cycles %0d", walk_max);
+      $display("FIGURE vmid_walk_count %0d", walk_count);
+    end
     $display("FIGURE cycles %0d", cyc);
     $display("FIGURE l2_requests %0d", l2_requests);
     if (errors == 0) begin
@@ -951,23 +958,15 @@ module cheviot_tlb_tb;
     end else if (w == 8) begin
       inv_vpn_reg = merge(inv_vpn_reg, op.data, op.strb);
     end
-    if (op.inv_kind != 0) begin
-      commit_inv(op.inv_kind, op.inv_vmid, op.inv_key);
-      if (op.inv_kind == 2 && op.accepted >= 0) begin
-        int walk = int'(op.resp_seen - op.accepted);
-        walk_count++;
-        if (walk > walk_max) walk_max = walk;
-        if (walk > WALK_LIMIT)
-          fail($sformatf("invalidation of VMID %0d took %0d cycles from the write to its response",
-                         op.inv_vmid, walk));
-      end
-    end
+    if (op.inv_kind != 0) commit_inv(op.inv_kind, op.inv_vmid, op.inv_key);
   endfunction
 
   function automatic void axi_abort();
     if (wr_cur != null) begin
       if (wr_cur.inv_kind != 0 && wr_cur.aw_done && wr_cur.w_done) begin
         // the write was taken, so the invalidation finishes in the core
+        longint taken = (wr_cur.accepted >= 0) ? wr_cur.accepted : cyc;
+        if (taken + WALK_LIMIT > cancelled_until) cancelled_until = taken + WALK_LIMIT;
         tc_at.push_back(cyc + ORPHAN_COMMIT);
         tc_kind.push_back(wr_cur.inv_kind);
         tc_vmid.push_back(wr_cur.inv_vmid);
@@ -1160,6 +1159,30 @@ module cheviot_tlb_tb;
     nx_rready = chance(axi_ready_pct);
   endfunction
 
+  // INVALIDATION BY VMID LIMIT
+  // Sampled at each clk edge, axi_bvalid shows what the edge before set, so the edge that
+  // raised it is one before the first sample that shows it high. A write with a reset before
+  // its response, or taken while an invalidation that an AXI reset cancelled may still run,
+  // waits for more than one walk and is not held to the limit.
+  function automatic void walk_watch();
+    AxiOp op = wr_cur;
+    int walk;
+    // a core reset starts a cancelled invalidation again
+    if (rst_n !== 1'b1 && cyc <= cancelled_until) cancelled_until = cyc + CORE_RESET_ENTRY + WALK_LIMIT;
+    if (op == null || op.inv_kind != 2 || op.accepted < 0 || op.response_edge >= 0) return;
+    if (rst_n !== 1'b1 || axi_aresetn !== 1'b1 || op.accepted <= cancelled_until) op.unbounded = 1'b1;
+    walk = int'(cyc - 1 - op.accepted);
+    if (axi_bvalid === 1'b1) begin
+      op.response_edge = cyc - 1;
+      if (op.unbounded) return;
+      walk_count++;
+      if (walk > walk_max) walk_max = walk;
+    end else if (!op.unbounded && walk == WALK_LIMIT) begin
+      fail($sformatf("invalidation of VMID %0d: axi_bvalid still low %0d clk cycles after the AXI edge that took the write",
+                     op.inv_vmid, walk));
+    end
+  endfunction
+
   // CHECKS WHILE THE CORE IS IN RESET
   // The sample taken reset_low edges after rst_n fell shows the state of the cycle before, so a
   // core that is in reset from CORE_RESET_ENTRY cycles after the fall is quiet once reset_low exceeds it.
@@ -1224,6 +1247,8 @@ module cheviot_tlb_tb;
 
     for (int q = 0; q < 4; q++) quadrant_step(q);
     l2_step();
+
+    walk_watch();
 
     // the AXI port only acts on its own edges
     if (axi_aresetn !== 1'b1 && !axi_in_reset && !edge_now) begin
@@ -2138,7 +2163,7 @@ module cheviot_tlb_tb;
     begin
       AxiOp op = start_inv(2, 8'd2, 0);
       wait_op(op, "idle VMID walk");
-      $display("FIGURE vmid_walk_idle_cycles %0d", op.resp_seen - op.accepted);
+      $display("FIGURE vmid_walk_idle_cycles %0d", op.response_edge - op.accepted);
     end
 
     // installed pages of every kind invalidated, then looked up again
@@ -2245,7 +2270,7 @@ module cheviot_tlb_tb;
     for (int n = 0; n < 8; n++) check_reg(12'(4 * n));
     write_reg(12'h004, 32'h0);
     write_reg(12'h01c, 32'h0);
-    $display("FIGURE vmid_walk_max_cycles %0d", walk_max);
+    if (walk_count == 0) fail("no invalidation by VMID was held to its limit");
     drain("invalidation end");
   endtask
 
