@@ -5,7 +5,6 @@ module cheviot_tlb_tb;
 
   parameter int LANES = 8;
   localparam bit [LANES-1:0] ALL_LANES = '1;
-  localparam int AXI_RESET_GRACE = 4;      // AXI edges before the port must look reset
   localparam int CORE_RESET_ENTRY = 4;     // clk cycles from rst_n falling until the core must look reset
   localparam int ORPHAN_COMMIT = 600;      // cycles for an unanswered invalidation to finish
   localparam int WALK_LIMIT = 776;         // clk edges from taking an invalidation by VMID to raising axi_bvalid
@@ -276,7 +275,8 @@ module cheviot_tlb_tb;
   AxiOp      rd_cur = null;
   bit        axi_in_reset = 1'b0;
   bit        axi_post_reset = 1'b0;
-  int        axi_reset_edges = 0;
+  bit        axi_reset_taken = 1'b0;     // an AXI edge has sampled axi_aresetn low
+  int        axi_reset_low = 0;
   bit        b_wait_prev = 1'b0;
   bit        r_wait_prev = 1'b0;
   bit [33:0] r_prev = '0;
@@ -1019,14 +1019,8 @@ module cheviot_tlb_tb;
           if (axi_wvalid && axi_wready === 1'b1) wr_cur.w_done = 1'b1;
         end
         axi_in_reset = 1'b1;
-        axi_reset_edges = 0;
         axi_abort();
       end
-      axi_reset_edges++;
-      if (armed && axi_reset_edges > AXI_RESET_GRACE &&
-          (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
-           axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
-        fail("AXI ready or response valid high during axi_aresetn");
       nx_awvalid = 1'b0;
       nx_wvalid = 1'b0;
       nx_arvalid = 1'b0;
@@ -1159,6 +1153,25 @@ module cheviot_tlb_tb;
     nx_rready = chance(axi_ready_pct);
   endfunction
 
+  // AXI PORT IN RESET
+  // The bench releases axi_aresetn between edges, so the first sample that shows it high
+  // still shows outputs that an AXI edge of the reset set, and is checked too.
+  function automatic void axi_reset_check();
+    if (axi_reset_taken && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+      fail($sformatf("awready %b, wready %b, arready %b, bvalid %b, rvalid %b after an AXI edge took axi_aresetn low",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+    if (axi_aresetn !== 1'b1) begin
+      axi_reset_low++;
+      if (edge_now) axi_reset_taken = 1'b1;
+    end else begin
+      // with aclk_phase pulsing, four cycles always hold an AXI edge
+      if (axi_reset_low >= 4 && !axi_reset_taken)
+        fail($sformatf("axi_aresetn low for %0d cycles with no AXI edge to take it", axi_reset_low));
+      axi_reset_taken = 1'b0;
+      axi_reset_low = 0;
+    end
+  endfunction
+
   // INVALIDATION BY VMID LIMIT
   // Sampled at each clk edge, axi_bvalid shows what the edge before set, so the edge that
   // raised it is one before the first sample that shows it high. A write with a reset before
@@ -1205,6 +1218,7 @@ module cheviot_tlb_tb;
     // AXI edge: aclk_phase high in the ending cycle, no edge at the last clk edge
     edge_now = (aclk_phase === 1'b1) && !edge_last;
     edge_last = edge_now;
+    axi_reset_check();
 
     // load-return bus, two stages, untouched by the resets
     if (ldret_age >= 2 && ldret_out !== ldret_h2) begin
