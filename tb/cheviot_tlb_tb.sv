@@ -2642,12 +2642,15 @@ module cheviot_tlb_tb;
   // Pages x and z of one pass miss in one cycle with one PMT entry free: one of them takes it,
   // and the other, u, gets PARK_NOW. Page y of the next pass finds the PMT full and waits, and
   // u, sent again, waits after it. The one wake that a freed entry allows is y's.
+  // Each quadrant sees x in every bank over the sixteen trials, so that a page parked again
+  // is aged on each bank's result of every coalescer.
   task automatic wake_trial(int trial);
     int q = trial % 4;
     int filler_q = (q + 1) % 4;
-    bit [31:0] x = fresh(trial % 4);
-    bit [31:0] y = fresh((trial + 1) % 4);
-    bit [31:0] z = fresh((trial + 2) % 4);
+    int bank = (trial + trial / 4) % 4;
+    bit [31:0] x = fresh(bank);
+    bit [31:0] y = fresh((bank + 1) % 4);
+    bit [31:0] z = fresh((bank + 2) % 4);
     bit [31:0] u;
     bit [31:0] pg [$];
     Pass first, second;
@@ -2707,7 +2710,7 @@ module cheviot_tlb_tb;
     l2_lat_max = 8;
     l2_ready_pct = 100;
     l2_gap_pct = 0;
-    for (int trial = 0; trial < 4; trial++) wake_trial(trial);
+    for (int trial = 0; trial < 16; trial++) wake_trial(trial);
   endtask
 
   // MAIN
