@@ -240,3 +240,23 @@ the stage's report.
      - 0
      - 75,939
      - 06f9d60
+   * - marking-and-wake-order
+     - coalescer (WAIT age order, port buffers kept)
+     - eco
+     - 15.0
+     - 0.0
+     - 8.8
+     - 57 edges, none real
+     - 0
+     - 8,533
+     - 13b120e
+   * - marking-and-wake-order
+     - cheviot_tlb (PMT marking)
+     - eco
+     - 10.8
+     - 0.0
+     - 9.6
+     - 0 edges
+     - 0
+     - 75,989
+     - 13b120e
