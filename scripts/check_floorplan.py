@@ -276,11 +276,12 @@ def check_level(level, def_path, faults):
         flops = []
         seen = set()
         while net and net not in seen:
-            # Repair may have put buffers and inverters on a chain's nets.
+            # Repair may have put buffers and inverters on a chain's nets, clock
+            # inverters among them.
             reached = [net]
             for item in reached:
                 for inst, pin in readers[item]:
-                    if pin == "A" and re.match(r"(BUF|HB|INV)", masters.get(inst, "")):
+                    if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", masters.get(inst, "")):
                         output = net_of.get((inst, "Y"))
                         if output and output not in reached:
                             reached.append(output)
