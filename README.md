@@ -16,89 +16,89 @@ The block is hardened as four instances of one coalescer partition, the
 
 ![Routed top level](runs/cheviot_tlb_routed.png)
 
-**The design is not signed off.** On this machine both partitions give
-SIGNOFF PASS: the coalescer at fc76127 and `tlb_banks` at 9f0437a
-(runs/partition-reruns.rst), where the partition's own bench, beside the
-top-level bench, brings its mutants to 26 of 30 caught (86.7%). The top's
-first whole run since the power grid change (c3a7b96, runs/top-signoff-6.rst)
-passes timing in both modes at every corner, IR drop with the partitions'
-power (0.88% VDD, 0.95% VSS against 1.2%), drc, gatesim, bench, coverage and
-mutants. It failed because the command's constraint audit of the routed top
-outlasted its one-hour time-out, and was open on the `tlb_banks` run of that
-time. With three hours (`patience = 3`), the four constraint checks (sdc,
-clocks, constrained, exceptions) then passed every item on the same layout
-in a run of their own at 29e5c41 (runs/top-constraint-audit.rst). A whole
-run with `patience = 4` at 077bd16, after both partitions passed, was
-stopped unfinished after three hours with bench, mutants, drc and the
-audit still running; every check it ended passed or is open on a listed
-item (runs/top-signoff-7.rst). The top is open on four listed faults of
-the command, where own checks stand in. The open
-items stand in `signoff/pending` with their figures, and the list below sums
-them up.
-
-The RTL is frozen at commit a9effb9 (the specification, Outline at RTL
-freeze).
+**The design is not signed off.** The RTL changed after the freeze at a9effb9
+by two fixes at 40b7345: an invalidation no longer marks a PMT entry whose
+fill is already written, and the miss queue wakes the page that entered WAIT
+first (runs/marking-and-wake-order.rst). The coalescer and the top were
+synthesized and laid out again at 13b120e, in the outline of the freeze. On
+this machine the coalescer gives SIGNOFF PASS at 13b120e, and `tlb_banks`,
+whose sources and layout are unchanged, gives SIGNOFF PASS again at 5f61cab.
+The new top layout was checked in parts with `--only`: timing passes in both
+modes at every corner, and so do placement, routing, grid, lvs, crossings,
+macros, power and gatesim, while rtl, equiv, parasitics and electrical are
+open on listed faults of the command, where own checks stand in. The top's
+mutants fall under the bar (25 of 30), because two of the drawn mutants sit in
+logic that no input reaches. No whole run of the top has been made on this
+layout. Its levels check needs both partitions' whole runs on the same
+machine, and those two with the top's own whole run take about eight hours one
+after another. The open items stand in `signoff/pending` with their figures,
+and the list below sums them up.
 
 ## Targets and results
 
-Flow figures are from the layouts of commit 06f9d60 (the partitions unchanged
-since 68e005c), rebuilt on this machine at c3a7b96, and the
-sign-off figures from the runs named in each row; run records are in
+Flow figures are from the layouts of commit 13b120e, built on this machine
+(`tlb_banks` unchanged since 68e005c), and the sign-off figures from the
+runs named in each row; run records are in
 `runs/`. Setup is at SS and hold at FF, with extracted wires. The SRAM and
 regfile views are typical-only, so every figure that times or powers them is
 an estimate.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +22.7 ps (sign-off, fc76127) | +5.2 ps (sign-off, fc76127) | +4.8 ps (sign-off, c3a7b96; +8.3 ps in the flow) |
-| hold WNS | >= 0 ps | +8.1 ps (sign-off) | +10.7 ps (sign-off) | +5.4 ps (sign-off, c3a7b96) |
-| flat timing across the levels | >= 0 ps | | | setup +13.3 ps SS, hold +8.7 ps SS and +8.5 ps FF (`make flat-timing`, 06f9d60) |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +21.2 ps (sign-off, 13b120e) | +5.2 ps (sign-off, 5f61cab) | +6.4 ps (sign-off `--only`, 13b120e; +10.8 ps in the flow) |
+| hold WNS | >= 0 ps | +8.6 ps (sign-off, 13b120e) | +10.7 ps (sign-off, 5f61cab) | +9.5 ps (sign-off `--only`, 13b120e) |
+| flat timing across the levels | >= 0 ps | | | setup +1.9 ps SS and +116.0 ps FF, hold +24.7 ps SS and +8.8 ps FF (`make flat-timing`, 13b120e) |
 | coalescer ports after the one rebudget | no negative slack | every port positive in all four instances (runs/flat-timing-ports.rst) | | |
 | router DRC violations | 0 | 0 | 0 | 0 |
-| cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,562 (x4) | 26,119 (16 SRAMs) | 30,665 (2 regfiles) |
-| utilization at placement | 60% / 62% | 59.9% | 61.9% | |
-| SLVT share, routed netlist | <= 32% | 10.8% | 17.7% | 18.4% |
+| cells, synthesized | estimate 55,000 / 30,000 / 22,000; ceiling twice that | 43,596 (x4) | 26,119 (16 SRAMs) | 30,746 (2 regfiles) |
+| utilization at placement | 60% / 62% | 59.7% | 61.9% | |
+| SLVT share, routed netlist | <= 32% | 10.4% | 17.7% | 20.4% |
 | outline | 3:2, fixed at RTL freeze | 71.496 x 191.448 um | 101.466 x 154.776 um | 260.82 x 391.23 um, 102,041 um2 |
 | channels between partitions | <= 12 um | | | 8.2 um |
-| clock skew between levels | within 30 ps | +6.2 to +11.1 ps SS, +10.8 to +12.6 ps FF | +9.4 ps SS, -4.5 ps FF | reference |
-| hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload) |
-| conflict-free acceptance | 100% | | | 100% (bench, test=workload) |
-| coverage, lines and branches | >= 90% | 100% and 99.3% (sign-off) | 100% and 100% (sign-off) | 100% and 99.7% (sign-off, c3a7b96) |
-| mutants caught | 85% / 70% control | 93.3% / 100% (sign-off, fc76127) | 86.7% / 100% (sign-off, 9f0437a, with the partition's bench; 83.3% by the top-level bench alone) | 86.7% / 80% (sign-off, c3a7b96) |
+| clock skew between levels | within 30 ps | +10.4 to +14.2 ps SS, +8.0 to +11.5 ps FF | +10.9 ps SS, -8.1 ps FF | reference |
+| hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload, 1027a39) |
+| conflict-free acceptance | 100% | | | 100% (bench, test=workload, 1027a39) |
+| coverage, lines and branches | >= 90% | 99.0% and 98.7% (sign-off, 13b120e; the same in the bench run at 1027a39) | 100% and 100% (sign-off, 5f61cab) | 99.6% and 99.5% (`--only`, 9099fea) |
+| mutants caught | 85% / 70% control | 90.0% / 100% (sign-off, 13b120e; the same in the bench run at 1027a39) | 100% / 100% (`--only`, 1027a39, four proved equivalent; 96.7% by the top-level bench alone); 86.7% / 100% in the whole run at 5f61cab | 83.3% / 90% (`--only`, 9099fea): under 85%, listed in `signoff/pending` |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
-| static IR drop | 0.8% / 0.8% / 1.2% | 0.37% (sign-off) | 0.75% (sign-off) | 0.88% VDD, 0.95% VSS with partition power (sign-off, c3a7b96) |
-| equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (fc76127, runs/partition-reruns.rst) | PASS (9f0437a, runs/partition-reruns.rst) | FAIL (c3a7b96, runs/top-signoff-6.rst): constraint audit timed out; open on `tlb_banks` and four faults of the command; drc, timing, IR, gatesim and mutants pass. The four constraint checks pass with `patience = 3` (`--only`, 29e5c41, runs/top-constraint-audit.rst). Whole run at 077bd16 stopped unfinished (runs/top-signoff-7.rst) |
+| static IR drop | 0.8% / 0.8% / 1.2% | 0.65% VDD, 0.58% VSS (sign-off, 13b120e) | 0.75% VDD, 0.71% VSS (sign-off, 5f61cab) | no figure on this layout yet; 0.87% VDD, 0.95% VSS with partition power on the layout of 06f9d60 (sign-off, c3a7b96) |
+| equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`, 13b120e) | EQUIVALENT | EQUIVALENT |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (13b120e, runs/marking-and-wake-order.rst) | PASS (5f61cab, runs/marking-and-wake-order.rst) | no whole run on this layout; in parts with `--only`: 14 checks pass, gatesim and power too, and rtl, equiv, parasitics and electrical are open on listed faults of the command (runs/marking-and-wake-order.rst). Last whole verdict FAIL (c3a7b96, runs/top-signoff-6.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
-(231,032 synthesized). The specification's sizes table gives the sweep.
+(231,249 synthesized). The specification's sizes table gives the sweep.
 
 ## Open items
 
-- `tlb_banks` mutants at a release: the command counts only the design's
-  own bench there, which is the top-level bench, and that catches 25 of 30
-  (83.3%, against 85%). Of the survivors, 13 is a masked write bit that
-  drives nothing in the command's mutated netlist, and 17, 19 and 20 leave
-  tree bits out of the core reset, which every set rewrites before it is
-  first full. None is proved, since the command's two analyses did not end
-  within their time-outs.
-- Top: no whole run yet to its end with the longer time-out
-  (`patience = 4`). The constraint audit alone took about three hours on
-  the routed top, where it passed every item, and it begins about 90
-  minutes into a whole run, so a whole run takes more than four and a half
-  hours. The run at 077bd16 was stopped after three hours; every check that
-  it ended passed or is open on a listed item.
+- Top: no whole run on the layout of 13b120e. Its levels check needs both
+  partitions' whole runs on the same machine and the same GDS, which take
+  about three hours one after the other, and the top's own whole run takes
+  more than four and a half, since its constraint audit alone takes about
+  three hours. The checks were run in parts with `--only` instead
+  (runs/marking-and-wake-order.rst).
 - Top, faults of the command: the 2,284 quadrant ports land on coalescer
   pins at the die edge, where no top-level buffer fits and no wire is drawn,
   so the command finds them unbuffered and without parasitics, and the 36
   partition scan_in pins fed by the top's chain-end flops fail its netlist
-  comparisons. Own checks stand in (coalescer port buffers, flat timing,
-  `make equiv` and the scan shift simulation).
-- Mutant survivors of the coalescer and the top pass their bars. Those left are read as
-  invisible at the ports (reset values rewritten before use, a memory's
-  consistent address permutation, a swap of the two retry pointers), or need
-  a same-edge case that no run yet reaches; none is proved equivalent, since
-  the prover runs out of time or memory.
+  comparisons. Because those pins differ, its rtl check cannot rest the one
+  register whose proof it leaves undecided on random cycles. Own checks
+  stand in (coalescer port buffers, flat timing, `make equiv` and the scan
+  shift simulation).
+- `tlb_banks` mutants at a release, where only the design's own bench (the
+  top-level bench) counts: 29 of 30 (96.7%) in the bench run at 1027a39,
+  whose proofs set four survivors aside as equivalent, but 25 of 30 (83.3%,
+  against 85%) in the whole run at 5f61cab, where the kernel stopped those
+  proofs for memory while other runs shared the machine.
+- Top mutants: 25 of 30 (83.3%, against 85%) at 9099fea. Survivors 25 and
+  30 change only the order that a coalescer's miss queue gives two entries
+  entering WAIT in one cycle, which never happens, since the PMT takes one
+  miss a cycle; coverage does not reach those lines either. The command's proof of the survivors was stopped for memory.
+- Other mutant survivors are read as invisible at the ports (reset values
+  rewritten before use, a memory's consistent address permutation, a swap
+  of the two retry pointers), or need a case that no run yet reaches (a
+  page parked again from one miss-queue entry and bank); none of the top's
+  and coalescer's is proved equivalent, since the prover runs out of time or
+  memory.
 
 ## Documents
 
