@@ -209,6 +209,7 @@ Worst slack from the command's timing reports, in ps:
    --only, at d2ba106
    PASS  gatesim      24 of 24 items passed, 2926 s
    PASS  power        3 of 3 items passed, 3361 s
+   PASS  ir           2 of 2 items passed, 4308 s
 
 The rtl check left the next state of one register undecided. It rests
 undecided points on random cycles only where nothing else differs, and the
@@ -224,7 +225,9 @@ same cycle, which the PMT's one miss a cycle rules out. The command's proof
 of the survivors was stopped by the kernel for memory. The item stands in
 signoff/pending with its figure.
 
-The IR drop of the top with the partitions' power needs the partitions'
-whole runs to be present; the run beside the coalescer's whole run counted
-no partition power (0.75% VDD for 45 mW of the top's own logic), so its
-figure is not the top's.
+The IR drop of the top counts each partition's power from its own whole
+run, so it was taken again once both had passed: 6.12 mV on VDD (0.87%)
+and 6.64 mV on VSS (0.95%), at most 1.2%, for 203 mW in all. The first part
+run, made while the coalescer's whole run was still going, counted no
+partition power (0.75% VDD for the top's own 45 mW), and its figure is not
+the top's.

@@ -25,14 +25,14 @@ this machine the coalescer gives SIGNOFF PASS at 13b120e, and `tlb_banks`,
 whose sources and layout are unchanged, gives SIGNOFF PASS again at 5f61cab.
 The new top layout was checked in parts with `--only`: timing passes in both
 modes at every corner, and so do placement, routing, grid, lvs, crossings,
-macros, power and gatesim, while rtl, equiv, parasitics and electrical are
-open on listed faults of the command, where own checks stand in. The top's
-mutants fall under the bar (25 of 30), because two of the drawn mutants sit in
-logic that no input reaches. No whole run of the top has been made on this
-layout. Its levels check needs both partitions' whole runs on the same
-machine, and those two with the top's own whole run take about eight hours one
-after another. The open items stand in `signoff/pending` with their figures,
-and the list below sums them up.
+macros, power, IR drop and gatesim, while rtl, equiv, parasitics and
+electrical are open on listed faults of the command, where own checks stand
+in. The top's mutants fall under the bar (25 of 30), because two of the drawn
+mutants sit in logic that no input reaches. No whole run of the top has been
+made on this layout. Its levels check needs both partitions' whole runs on the
+same machine, and those two with the top's own whole run take about eight
+hours one after another. The open items stand in `signoff/pending` with their
+figures, and the list below sums them up.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ an estimate.
 | coverage, lines and branches | >= 90% | 99.0% and 98.7% (sign-off, 13b120e; the same in the bench run at 1027a39) | 100% and 100% (sign-off, 5f61cab) | 99.6% and 99.5% (`--only`, 9099fea) |
 | mutants caught | 85% / 70% control | 90.0% / 100% (sign-off, 13b120e; the same in the bench run at 1027a39) | 100% / 100% (`--only`, 1027a39, four proved equivalent; 96.7% by the top-level bench alone); 86.7% / 100% in the whole run at 5f61cab | 83.3% / 90% (`--only`, 9099fea): under 85%, listed in `signoff/pending` |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
-| static IR drop | 0.8% / 0.8% / 1.2% | 0.65% VDD, 0.58% VSS (sign-off, 13b120e) | 0.75% VDD, 0.71% VSS (sign-off, 5f61cab) | no figure on this layout yet; 0.87% VDD, 0.95% VSS with partition power on the layout of 06f9d60 (sign-off, c3a7b96) |
+| static IR drop | 0.8% / 0.8% / 1.2% | 0.65% VDD, 0.58% VSS (sign-off, 13b120e) | 0.75% VDD, 0.71% VSS (sign-off, 5f61cab) | 0.87% VDD, 0.95% VSS with partition power, 203 mW (sign-off `--only`, d2ba106) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`, 13b120e) | EQUIVALENT | EQUIVALENT |
 | sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (13b120e, runs/marking-and-wake-order.rst) | PASS (5f61cab, runs/marking-and-wake-order.rst) | no whole run on this layout; in parts with `--only`: 14 checks pass, gatesim and power too, and rtl, equiv, parasitics and electrical are open on listed faults of the command (runs/marking-and-wake-order.rst). Last whole verdict FAIL (c3a7b96, runs/top-signoff-6.rst) |
 
