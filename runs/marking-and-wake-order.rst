@@ -206,6 +206,13 @@ Worst slack from the command's timing reports, in ps:
    FAIL  mutants      2 of 3 items passed, 5162 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
 
+   --only sdc,clocks,constrained,exceptions,rtl, at 5f61cab
+   PASS  exceptions   3 of 3 items passed, 11128 s
+   PASS  clocks       13 of 13 items passed, 11128 s
+   PASS  constrained  19 of 19 items passed, 11129 s
+   PASS  sdc          20 of 20 items passed, 11139 s
+   OPEN  rtl          4 of 6 items passed, 3918 s
+
    --only, at d2ba106
    PASS  gatesim      24 of 24 items passed, 2926 s
    PASS  power        3 of 3 items passed, 3361 s

@@ -25,7 +25,8 @@ this machine the coalescer gives SIGNOFF PASS at 13b120e, and `tlb_banks`,
 whose sources and layout are unchanged, gives SIGNOFF PASS again at 5f61cab.
 The new top layout was checked in parts with `--only`: timing passes in both
 modes at every corner, and so do placement, routing, grid, lvs, crossings,
-macros, power, IR drop and gatesim, while rtl, equiv, parasitics and
+macros, power, IR drop, gatesim and the four constraint checks (sdc, clocks,
+constrained, exceptions, 185 minutes), while rtl, equiv, parasitics and
 electrical are open on listed faults of the command, where own checks stand
 in. The top's mutants fall under the bar (25 of 30), because two of the drawn
 mutants sit in logic that no input reaches. No whole run of the top has been
@@ -63,7 +64,7 @@ an estimate.
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
 | static IR drop | 0.8% / 0.8% / 1.2% | 0.65% VDD, 0.58% VSS (sign-off, 13b120e) | 0.75% VDD, 0.71% VSS (sign-off, 5f61cab) | 0.87% VDD, 0.95% VSS with partition power, 203 mW (sign-off `--only`, d2ba106) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`, 13b120e) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (13b120e, runs/marking-and-wake-order.rst) | PASS (5f61cab, runs/marking-and-wake-order.rst) | no whole run on this layout; in parts with `--only`: 14 checks pass, gatesim and power too, and rtl, equiv, parasitics and electrical are open on listed faults of the command (runs/marking-and-wake-order.rst). Last whole verdict FAIL (c3a7b96, runs/top-signoff-6.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (13b120e, runs/marking-and-wake-order.rst) | PASS (5f61cab, runs/marking-and-wake-order.rst) | no whole run on this layout; in parts with `--only` every check run passes, but for rtl, equiv, parasitics and electrical, open on listed faults of the command, and mutants, under the bar and listed (runs/marking-and-wake-order.rst). Last whole verdict FAIL (c3a7b96, runs/top-signoff-6.rst) |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,249 synthesized). The specification's sizes table gives the sweep.
