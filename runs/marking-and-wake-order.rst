@@ -238,3 +238,7 @@ and 6.64 mV on VSS (0.95%), at most 1.2%, for 203 mW in all. The first part
 run, made while the coalescer's whole run was still going, counted no
 partition power (0.75% VDD for the top's own 45 mW), and its figure is not
 the top's.
+
+The top's drc, levels and goals checks were started at d2ba106 after both
+partitions had passed, but had not ended when the work landed, so they have
+no result on this layout.
