@@ -281,15 +281,22 @@ Throughput and latency
 A quadrant takes one pass per cycle while the unique pages of its passes fall in
 different banks (bank = vpn[1:0]) that no other quadrant needs in those cycles,
 and all pages hit. A pass with k pages in one bank holds the quadrant for k
-cycles. The hit response of a pass whose pages all hit, without contention,
-leaves 19 cycles after the cycle in which the pass was taken, and never more
-than 25. Without contention means that no other page, of the same pass or of
-another quadrant, needs the bank in the cycle in which a page of the pass needs
-it, and that no miss of the quadrant waits for an entry of the pending-miss
-table (PMT). A pass with k pages in one bank, and no other contention, is
-answered k - 1 cycles later. A pass with no valid lane is answered 12 cycles
-after it is taken, or in the cycle after the hit response of the quadrant's
-previous pass if that is later.
+cycles. Every stage before the bank queues stalls in each cycle in which
+``qN_req_ready`` is low. A pass reaches the bank queues once ``qN_req_ready``
+has been high in ten cycles after it was taken, and each cycle with
+``qN_req_ready`` low before that delays its response by one cycle.
+
+The hit response of a pass whose pages all hit, without contention, leaves 19
+cycles after the cycle in which the pass was taken, and never more than 25.
+Without contention means that no other page, of the same pass or of another
+quadrant, needs the bank in the cycle in which a page of the pass needs it,
+that no miss of the quadrant waits for an entry of the pending-miss table
+(PMT), and that ``qN_req_ready`` stays high until the pass reaches the bank
+queues. A pass with k pages in one bank, and no other contention, is answered
+k - 1 cycles later. A pass with no valid lane is answered 12 cycles after it is
+taken, plus one cycle for each cycle with ``qN_req_ready`` low before it
+reaches the bank queues, or in the cycle after the hit response of the
+quadrant's previous pass if that is later.
 
 Two quadrants with the same {vpn, VMID} in one bank in one cycle share the
 lookup, and both are served without delay. Two quadrants with different pages in

@@ -5,11 +5,11 @@ on the ASAP7 kit at 1.41 GHz. Each of the core's four quadrants sends passes of
 8 lanes (virtual page numbers of 64 KB pages, one VMID and one tag a pass). A
 coalescer partition for each quadrant sorts the pages, merges equal ones and
 sends each unique page to one of four TLB banks (four ways of 128 sets, one
-`fakeram7_128x64` a way). Hits return to the lanes 19 cycles after the pass is
-taken. Misses go to a 32-entry pending-miss table at the top, which asks the
-core's L2 TLB and fills the banks. An AXI4-Lite port holds the VMID enables and
-starts invalidations. The L1 data cache's 544-bit load-return bus crosses the
-block in two flop stages.
+`fakeram7_128x64` a way). Without contention, hits return to the lanes 19 cycles
+after the pass is taken. Misses go to a 32-entry pending-miss table at the top,
+which asks the core's L2 TLB and fills the banks. An AXI4-Lite port holds the
+VMID enables and starts invalidations. The L1 data cache's 544-bit load-return
+bus crosses the block in two flop stages.
 
 The block is hardened as four instances of one coalescer partition, the
 `tlb_banks` partition and the top `cheviot_tlb`.
