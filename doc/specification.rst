@@ -58,7 +58,8 @@ Cycle C0 is the cycle after the pass handshake, with the pass in the input
 register. T stages are in the top's band, B stages in ``tlb_banks``. The table
 is for 16 lanes, the size that the plan started from. At the design's 8 lanes
 the sort has six layers (C1 to C6) and every later stage comes four cycles
-earlier, so the hit response leaves 19 cycles after the handshake.
+earlier, so the hit response leaves 19 cycles after the handshake when no
+stage stalls.
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +784,7 @@ Below 16 lanes the bitonic network still sorts 16 positions, so the sizes from 9
 to 15 differ little. ``LANES`` = 8 brings the total nearest 270,000 (38,000 under,
 against 48,000 over at 9), so it is the value of the design. A 32-lane warp then
 takes four passes a quadrant, and the sort has six layers, so the hit response of
-a conflict-free pass leaves 19 cycles after its handshake. Every level stays
+a pass without contention leaves 19 cycles after its handshake. Every level stays
 well under the 110,000 cells that the sign-off machine can take in one level.
 The counts are by ``make synth`` of the commit that set the value (figures in
 the README).
