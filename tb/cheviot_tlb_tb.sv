@@ -11,6 +11,7 @@ module cheviot_tlb_tb;
   localparam int HIT_LIMIT = 25;
   localparam int HIT_LATENCY = (LANES > 8) ? 23 : 19;   // the sort has 6 layers at 8 lanes, 10 above
   localparam int LOST_LIMIT = 18;
+  localparam int MISS_QUEUE_HELD = 18;     // pages x that wait beside page p in the wake sweep
 
   // CLOCKS, RESETS AND STATIC INPUTS
   real          period_ns = 0.709;
@@ -2705,12 +2706,114 @@ module cheviot_tlb_tb;
     drain("wake order", 4000);
   endtask
 
+  function automatic longint asked_at(bit [31:0] vpn);
+    bit [39:0] k = key_of(vpn, 8'd2);
+    return l2_answers.exists(k) ? l2_answers[k][0].asked : -1;
+  endfunction
+
+  // Every entry of quadrant q's miss queue takes a page of one bank that goes back to WAIT.
+  // With the PMT full, page p enters WAIT, then each x meets a rival page of the filler
+  // quadrant at T19. The last miss taken was of x's bank, so the round robin gives the PMT
+  // to the rival, and x gets PARK_NOW and goes back to WAIT when sent again. p and
+  // MISS_QUEUE_HELD pages x wait at once: the new-page credit keeps one entry for each bank and
+  // one for the page in flight, so that is the most of the 24 entries that this sequence can
+  // hold. A parked page takes the lowest free entry, so the pages go back to WAIT from entries
+  // of both parities, and the last x takes the entry that p's wake frees. An entry whose return
+  // to WAIT kept its old age would be the oldest, and its wake would come before p's or before
+  // the first x's.
+  task automatic wake_sweep(int q, int bank);
+    int filler_q = (q + 1) % 4;
+    int rival_bank = (bank + 1 + q) % 4;
+    bit [31:0] p = fresh(bank);
+    bit [31:0] x [$];
+    bit [31:0] rival [$];
+    bit [31:0] pg [$];
+    longint base = l2_requests;
+    bit woken = 1'b0;
+
+    if (rival_bank == bank) rival_bank = (bank + 2) % 4;
+    for (int n = 0; n <= MISS_QUEUE_HELD; n++) begin
+      x.push_back(fresh(bank));
+      rival.push_back(fresh(rival_bank));
+    end
+
+    // every PMT entry
+    l2_hold = 1'b1;
+    for (int n = 0; n < 32; n++) begin
+      pg.delete();
+      pg.push_back(fresh(n % 4));
+      send(filler_q, make_pass(8'd2, pg, ALL_LANES, 0));
+    end
+    wait_requests(base + 32, "wake sweep, filling the PMT");
+    tick(8);
+
+    // p, then 23 pages x
+    pg.delete();
+    pg.push_back(p);
+    send(q, make_pass(8'd2, pg, ALL_LANES, 0));
+    tick(12);
+    for (int n = 0; n < MISS_QUEUE_HELD; n++) begin
+      pg.delete();
+      pg.push_back(x[n]);
+      send(q, make_pass(8'd2, pg, ALL_LANES, 0));
+      pg.delete();
+      pg.push_back(rival[n]);
+      send(filler_q, make_pass(8'd2, pg, ALL_LANES, 0));
+      tick(12);
+    end
+    tick(20);
+    if (l2_requests != base + 32)
+      fail($sformatf("wake sweep: %0d L2 requests with every PMT entry held", l2_requests - base));
+
+    // first wake of quadrant q
+    // Wakes go to the parked quadrants in turn, so one of the filler quadrant may come first.
+    for (int n = 0; n < 4 && !woken; n++) begin
+      l2_release = 1;
+      wait_requests(base + 33 + n, "wake sweep, one entry freed");
+      l2_release = 0;
+      woken = asked_at(p) >= 0;
+      foreach (x[i])
+        if (asked_at(x[i]) >= 0) begin
+          fail($sformatf("wake sweep: quadrant %0d bank %0d, pf_wake served page %h before page %h, which entered WAIT first",
+                         q, bank, x[i], p));
+          woken = 1'b1;
+        end
+    end
+    if (!woken)
+      fail($sformatf("wake sweep: quadrant %0d had no wake in four freed PMT entries", q));
+    tick(20);
+
+    // the last x in p's entry
+    pg.delete();
+    pg.push_back(x[MISS_QUEUE_HELD]);
+    send(q, make_pass(8'd2, pg, ALL_LANES, 0));
+    pg.delete();
+    pg.push_back(rival[MISS_QUEUE_HELD]);
+    send(filler_q, make_pass(8'd2, pg, ALL_LANES, 0));
+    tick(20);
+
+    l2_hold = 1'b0;
+    drain("wake sweep", 6000);
+
+    // wake order of both quadrants
+    for (int n = 1; n <= MISS_QUEUE_HELD; n++) begin
+      if (asked_at(x[n]) <= asked_at(x[n-1]))
+        fail($sformatf("wake sweep: quadrant %0d bank %0d, page %h asked of the L2 in cycle %0d, not after page %h (cycle %0d), which entered WAIT first",
+                       q, bank, x[n], asked_at(x[n]), x[n-1], asked_at(x[n-1])));
+      if (asked_at(rival[n]) <= asked_at(rival[n-1]))
+        fail($sformatf("wake sweep: quadrant %0d, page %h asked of the L2 in cycle %0d, not after page %h (cycle %0d), which entered WAIT first",
+                       filler_q, rival[n], asked_at(rival[n]), rival[n-1], asked_at(rival[n-1])));
+    end
+  endtask
+
   task automatic test_wake_order();
     l2_lat_min = 4;
     l2_lat_max = 8;
     l2_ready_pct = 100;
     l2_gap_pct = 0;
     for (int trial = 0; trial < 16; trial++) wake_trial(trial);
+    for (int q = 0; q < 4; q++)
+      for (int bank = 0; bank < 4; bank++) wake_sweep(q, bank);
   endtask
 
   // MAIN
