@@ -23,17 +23,16 @@ first (runs/marking-and-wake-order.rst). The coalescer and the top were
 synthesized and laid out again at 13b120e, in the outline of the freeze. On
 this machine the coalescer gives SIGNOFF PASS at 13b120e, and `tlb_banks`,
 whose sources and layout are unchanged, gives SIGNOFF PASS again at 5f61cab.
-The new top layout was checked in parts with `--only`: timing passes in both
-modes at every corner, and so do placement, routing, grid, lvs, crossings,
-macros, power, IR drop, gatesim and the four constraint checks (sdc, clocks,
-constrained, exceptions, 185 minutes), while rtl, equiv, parasitics and
-electrical are open on listed faults of the command, where own checks stand
-in. The top's mutants fall under the bar (25 of 30), because two of the drawn
-mutants sit in logic that no input reaches. No whole run of the top has been
-made on this layout. Its levels check needs both partitions' whole runs on the
-same machine, and those two with the top's own whole run take about eight
-hours one after another. The open items stand in `signoff/pending` with their
-figures, and the list below sums them up.
+The top's whole run at 8eeaf33 on this layout, after both partitions' whole
+runs, ended SIGNOFF FAIL on its record check alone (runs/top-signoff-8.rst):
+the run was started without `--record`, so runs/signoff.csv lacks seven of
+the top's figures and holds two older ones. Every other check passes (timing
+in both modes at every corner, drc, lvs, IR drop, levels, goals and the
+constraint audit among them) or is open only on listed rows: rtl, equiv,
+parasitics and electrical on faults of the command, where own checks stand
+in, and mutants, under the bar (25 of 30) because two of the drawn mutants
+sit in logic that no input reaches. The open items stand in `signoff/pending`
+with their figures, and the list below sums them up.
 
 ## Targets and results
 
@@ -46,8 +45,8 @@ an estimate.
 
 | target | limit | coalescer | tlb_banks | top (cheviot_tlb) |
 |---|---|---|---|---|
-| core clock 1.41 GHz (setup WNS) | >= 0 ps | +21.2 ps (sign-off, 13b120e) | +5.2 ps (sign-off, 5f61cab) | +6.4 ps (sign-off `--only`, 13b120e; +10.8 ps in the flow) |
-| hold WNS | >= 0 ps | +8.6 ps (sign-off, 13b120e) | +10.7 ps (sign-off, 5f61cab) | +9.5 ps (sign-off `--only`, 13b120e) |
+| core clock 1.41 GHz (setup WNS) | >= 0 ps | +21.2 ps (sign-off, 13b120e) | +5.2 ps (sign-off, 5f61cab) | +6.4 ps (sign-off, 8eeaf33; +10.8 ps in the flow) |
+| hold WNS | >= 0 ps | +8.6 ps (sign-off, 13b120e) | +10.7 ps (sign-off, 5f61cab) | +9.5 ps (sign-off, 8eeaf33) |
 | flat timing across the levels | >= 0 ps | | | setup +1.9 ps SS and +116.0 ps FF, hold +24.7 ps SS and +8.8 ps FF (`make flat-timing`, 13b120e) |
 | coalescer ports after the one rebudget | no negative slack | every port positive in all four instances (runs/flat-timing-ports.rst) | | |
 | router DRC violations | 0 | 0 | 0 | 0 |
@@ -59,24 +58,23 @@ an estimate.
 | clock skew between levels | within 30 ps | +10.4 to +14.2 ps SS, +8.0 to +11.5 ps FF | +10.9 ps SS, -8.1 ps FF | reference |
 | hit latency, conflict-free all hit | <= 25 cycles | | | 19 (bench, test=workload, 1027a39) |
 | conflict-free acceptance | 100% | | | 100% (bench, test=workload, 1027a39) |
-| coverage, lines and branches | >= 90% | 99.0% and 98.7% (sign-off, 13b120e; the same in the bench run at 1027a39) | 100% and 100% (sign-off, 5f61cab) | 99.6% and 99.5% (`--only`, 9099fea) |
-| mutants caught | 85% / 70% control | 90.0% / 100% (sign-off, 13b120e; the same in the bench run at 1027a39) | 100% / 100% (`--only`, 1027a39, four proved equivalent; 96.7% by the top-level bench alone); 86.7% / 100% in the whole run at 5f61cab | 83.3% / 90% (`--only`, 9099fea): under 85%, listed in `signoff/pending` |
+| coverage, lines and branches | >= 90% | 99.0% and 98.7% (sign-off, 13b120e; the same in the bench run at 1027a39) | 100% and 100% (sign-off, 5f61cab) | 99.6% and 99.5% (sign-off, 8eeaf33) |
+| mutants caught | 85% / 70% control | 93.3% / 100% (bench run with the testbench of c4ecd37, runs/wake-sweep.rst); 90.0% / 100% in the sign-off at 13b120e | 100% / 100% (`--only`, 1027a39, four proved equivalent; 96.7% by the top-level bench alone); 86.7% / 100% in the whole run at 5f61cab | 83.3% / 90% (sign-off, 8eeaf33): under 85%, listed in `signoff/pending` |
 | scan chains | 8 / 4 / 4, about 2,000 flops or fewer | 8 of 1,374 to 1,375 | 4 of 982 | 4 of 1,370, 36 through the partitions |
-| static IR drop | 0.8% / 0.8% / 1.2% | 0.65% VDD, 0.58% VSS (sign-off, 13b120e) | 0.75% VDD, 0.71% VSS (sign-off, 5f61cab) | 0.87% VDD, 0.95% VSS with partition power, 203 mW (sign-off `--only`, d2ba106) |
+| static IR drop | 0.8% / 0.8% / 1.2% | 0.65% VDD, 0.58% VSS (sign-off, 13b120e) | 0.75% VDD, 0.71% VSS (sign-off, 5f61cab) | 0.88% VDD, 0.95% VSS with partition power, 202.7 mW (sign-off, 8eeaf33) |
 | equivalence, routed netlist to RTL | proved | EQUIVALENT (`make equiv`, 13b120e) | EQUIVALENT | EQUIVALENT |
-| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (13b120e, runs/marking-and-wake-order.rst) | PASS (5f61cab, runs/marking-and-wake-order.rst) | no whole run on this layout; in parts with `--only` every check run passes, but for rtl, equiv, parasitics and electrical, open on listed faults of the command, and mutants, under the bar and listed (runs/marking-and-wake-order.rst). Last whole verdict FAIL (c3a7b96, runs/top-signoff-6.rst) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS | PASS (13b120e, runs/marking-and-wake-order.rst) | PASS (5f61cab, runs/marking-and-wake-order.rst) | FAIL (8eeaf33, runs/top-signoff-8.rst) on record alone (figures not recorded, listed); rtl, equiv, parasitics and electrical open on listed faults of the command, mutants under the bar and listed; every other check passes |
 
 `LANES` is 8, the value in 8 to 16 that brings the total nearest 270,000 cells
 (231,249 synthesized). The specification's sizes table gives the sweep.
 
 ## Open items
 
-- Top: no whole run on the layout of 13b120e. Its levels check needs both
-  partitions' whole runs on the same machine and the same GDS, which take
-  about three hours one after the other, and the top's own whole run takes
-  more than four and a half, since its constraint audit alone takes about
-  three hours. The checks were run in parts with `--only` instead
-  (runs/marking-and-wake-order.rst).
+- Top, record: the whole run at 8eeaf33 was started without `--record`, so
+  runs/signoff.csv lacks the constraint audit's four figures and three new
+  bench figures, and holds older values of two bench figures
+  (`bench_l2_requests`, `bench_vmid_walk_max_cycles`). The next whole run of
+  the top, with `--record` (about four hours), writes them.
 - Top, faults of the command: the 2,284 quadrant ports land on coalescer
   pins at the die edge, where no top-level buffer fits and no wire is drawn,
   so the command finds them unbuffered and without parasitics, and the 36
@@ -96,10 +94,9 @@ an estimate.
   miss a cycle; coverage does not reach those lines either. The command's proof of the survivors was stopped for memory.
 - Other mutant survivors are read as invisible at the ports (reset values
   rewritten before use, a memory's consistent address permutation, a swap
-  of the two retry pointers), or need a case that no run yet reaches (a
-  page parked again from one miss-queue entry and bank); none of the top's
-  and coalescer's is proved equivalent, since the prover runs out of time or
-  memory.
+  of the two retry pointers, an order of fill responses that the interface
+  leaves free); none of the top's and coalescer's is proved equivalent,
+  since the prover runs out of time or memory.
 
 ## Documents
 
