@@ -1,25 +1,28 @@
 name,figure,value
-cheviot_tlb,bench_axi_edges,1344
+cheviot_tlb,bench_axi_edges,1366
 cheviot_tlb,bench_axi_write_ready_in_core_reset_cycles_max,4
 cheviot_tlb,bench_conflict_free_accept_pct,100
 cheviot_tlb,bench_core_reset_active_cycles_max,4
 cheviot_tlb,bench_core_reset_release_cycles_max,4
-cheviot_tlb,bench_cycles,3527
+cheviot_tlb,bench_cycles,3570
 cheviot_tlb,bench_fill_before_hit_count,8
+cheviot_tlb,bench_fill_window_offset_first,-10
+cheviot_tlb,bench_fill_window_offset_last,12
 cheviot_tlb,bench_four_bank_miss_hit_latency_max_cycles,20
 cheviot_tlb,bench_hit_latency_base_cycles,19
 cheviot_tlb,bench_hit_latency_max_cycles,19
 cheviot_tlb,bench_hit_latency_min_cycles,19
 cheviot_tlb,bench_inv_none_response_cycles,2
 cheviot_tlb,bench_l2_outstanding_peak,32
-cheviot_tlb,bench_l2_requests,893
+cheviot_tlb,bench_l2_requests,916
 cheviot_tlb,bench_lost_page_extra_max_cycles,6
-cheviot_tlb,bench_parked_miss_wait_cycles,316
+cheviot_tlb,bench_parked_miss_wait_cycles,310
 cheviot_tlb,bench_shared_lookup_latency_max_cycles,19
 cheviot_tlb,bench_split_warp_fills_reordered,3
 cheviot_tlb,bench_stream_take_gap_max_cycles,7
-cheviot_tlb,bench_vmid_walk_idle_cycles,138
-cheviot_tlb,bench_vmid_walk_max_cycles,240
+cheviot_tlb,bench_vmid_walk_count,2
+cheviot_tlb,bench_vmid_walk_idle_cycles,136
+cheviot_tlb,bench_vmid_walk_max_cycles,136
 cheviot_tlb,cell_area_um2,5177.55
 cheviot_tlb,core_area_um2,23128.7
 cheviot_tlb,die_area_um2,102041

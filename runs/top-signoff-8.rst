@@ -55,8 +55,12 @@ record check failed because the run was started without ``--record``: the
 last recorded run of the top (c3a7b96) never finished its constraint audit,
 so the audit's four figures were never written, and the bench has gained runs
 and changed its measure of the invalidation walk since then. The three items
-now stand in ``signoff/pending``. A whole run with ``--record`` writes the
-figures, and the rows are then removed.
+were put in ``signoff/pending``. A run of the top's bench alone with
+``--record`` at 22184ec (bench 15 of 15, 1,700 s) then wrote the 24 bench
+figures, among them the new ones and ``bench_l2_requests`` 916 and
+``bench_vmid_walk_max_cycles`` 136, so only the audit's four figures stay
+unrecorded, under one row (``cheviot_tlb:record:listed``). A whole run with
+``--record`` writes them, and the row is then removed.
 
 Figures
 -------

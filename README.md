@@ -25,8 +25,10 @@ this machine the coalescer gives SIGNOFF PASS at 13b120e, and `tlb_banks`,
 whose sources and layout are unchanged, gives SIGNOFF PASS again at 5f61cab.
 The top's whole run at 8eeaf33 on this layout, after both partitions' whole
 runs, ended SIGNOFF FAIL on its record check alone (runs/top-signoff-8.rst):
-the run was started without `--record`, so runs/signoff.csv lacks seven of
-the top's figures and holds two older ones. Every other check passes (timing
+the run was started without `--record`, so runs/signoff.csv lacked seven of
+the top's figures and held two older ones. A run of the bench alone with
+`--record` has since written the bench's figures, and the constraint audit's
+four figures stay unrecorded and listed. Every other check passes (timing
 in both modes at every corner, drc, lvs, IR drop, levels, goals and the
 constraint audit among them) or is open only on listed rows: rtl, equiv,
 parasitics and electrical on faults of the command, where own checks stand
@@ -71,10 +73,10 @@ an estimate.
 ## Open items
 
 - Top, record: the whole run at 8eeaf33 was started without `--record`, so
-  runs/signoff.csv lacks the constraint audit's four figures and three new
-  bench figures, and holds older values of two bench figures
-  (`bench_l2_requests`, `bench_vmid_walk_max_cycles`). The next whole run of
-  the top, with `--record` (about four hours), writes them.
+  runs/signoff.csv lacks the constraint audit's four figures, which no
+  recorded run has reached. The bench's figures were recorded by a run of the
+  bench alone at 22184ec. The next whole run of the top, with `--record`
+  (about four hours), writes the rest.
 - Top, faults of the command: the 2,284 quadrant ports land on coalescer
   pins at the die edge, where no top-level buffer fits and no wire is drawn,
   so the command finds them unbuffered and without parasitics, and the 36
